@@ -344,7 +344,9 @@ is accepted.
      - The seed was clamped into the window
    * - 19
      - edge
-     - Some filter taps took the nearest window row or column
+     - The patch reaches beyond the window, so some of its rows or columns
+       repeat the nearest window row or column (set even where the repeated
+       samples meet a zero tap)
    * - 18
      - reserved
      - 0
@@ -412,7 +414,7 @@ With ``q = floor(m/4)`` and the vertical phase ``g = m - 4q``:
   ``pred[i][j] = clip((sum_t c[g][t] * P[1+q+i+t][4+nb+j] + 32) >> 6)``;
 * otherwise, with
   ``h[r][j] = sum_t c[fb][t] * P[r][1+nb+j+t]`` for every patch row ``r``,
-  ``pred[i][j] = clip(((sum_t c[g][t] * h[1+q+i+t][j]) >> 6 + 32) >> 6)``.
+  ``pred[i][j] = clip((((sum_t c[g][t] * h[1+q+i+t][j]) >> 6) + 32) >> 6)``.
 
 ``clip`` limits to 0 to 255 and ``>>`` is an arithmetic shift. These are the
 HEVC luma sample interpolation steps for 8-bit samples with the default

@@ -1,0 +1,860 @@
+Atitlan-DRU design plan
+=======================
+
+Atitlan-DRU takes the disparity seed and the temporal motion seed of every 8x8
+luma block of the dependent view and refines each to quarter-pel, the first
+against an inter-view window of the base view and the second against a
+temporal window of the previous picture. Four copies of one hardened
+refinement engine do the filtering and the cost arithmetic. The top level
+holds both windows in twelve SRAM banks down a central spine, with a crossbar
+that lets any engine read any bank. The unit finishes one block against both
+windows every 16 cycles at 1.1 GHz, which gives each engine 64 cycles per
+block.
+
+What is seen at the ports, the packet and register formats and the result
+arithmetic are specified in Atitlan-DRU interface. Figures here are for ASAP7
+at SS, 0.63 V and 100 C with 5% OCV unless stated otherwise.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Notes
+   * - Top
+     - ``dru_top``
+     - 1
+     - Window banks, crossbar, packet decoder, loader, source distributor,
+       result merge and reset synchronizer
+   * - Partition
+     - ``dru_engine``
+     - ``u_engine0`` to ``u_engine3``
+     - Hardened once and placed four times, with no parameter set per instance
+
+The top holds these units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``dru_packet_decoder``
+     - Parses the command stream. Holds the lambda table, the window origins,
+       the pair states and the reader counts. Converts seeds to window
+       coordinates and dispatches descriptors to the engines.
+   * - ``dru_window_loader``
+     - Writes each fill beat into one even and one odd bank word of its window.
+   * - ``dru_window_bank``
+     - One SRAM wrapper with its address, write-data and read-data registers,
+       placed at the macro's pins. Twelve instances.
+   * - ``dru_arbiter``
+     - Grants bank pairs to the four engine requests and the loader each
+       cycle, with rotating priority per window.
+   * - ``dru_crossbar``
+     - The request queue of each engine with its credit return, the request
+       multiplexer of each bank and the read-data multiplexers of each engine.
+   * - ``dru_source_distributor``
+     - Writes each source beat into all four engines and tracks the two
+       source slots.
+   * - ``dru_result_merge``
+     - Merges the engines' result beats and the readback responses onto the
+       result stream.
+   * - ``dru_reset_sync``
+     - Two-flop reset synchronizer.
+
+The engine holds these units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``engine_sequencer``
+     - Takes a descriptor, issues the window reads, steps the horizontal and
+       vertical phases of each window and retires the block.
+   * - ``engine_source_buffer``
+     - The two source SRAMs. One slot is filled from the source port while
+       blocks of the other are read.
+   * - ``engine_queue``
+     - Descriptor and result queue on the two-port regfile.
+   * - ``engine_patch_buffer``
+     - The 16 by 16 sample patch of each window (seed row and column -4 to
+       +11), aligned from the 32-sample responses. 4,096 flops for both.
+   * - ``engine_interpolator``
+     - HEVC 8-tap luma filters for the horizontal positions and for the 2-D
+       vertical neighbours.
+   * - ``engine_satd``
+     - One 4x4 Hadamard SATD tree per candidate, ``POSITIONS`` + 2 in all.
+   * - ``engine_cost``
+     - Adds the lambda-weighted vector cost, compares and keeps the best
+       candidate of each window.
+
+Each engine port is registered inside the engine, so the port budgets of the
+engine cover one register and its pin.
+
+Data flow
+---------
+
+All four engines work on blocks of the same CTU. The source stream brings a
+64x64 CTU in 256 beats, and the distributor writes each beat into the source
+buffers of all four engines at once. The packet decoder takes block
+descriptors from the command stream, converts both seeds to window
+coordinates, looks up lambda and sends the descriptor to the engine with the
+most free queue entries. Engines 0 and 2 read the inter-view window first and
+engines 1 and 3 the temporal window first, so that about two engines share
+each window at any time.
+
+For one block and one window the sequencer reads a patch of 16 rows, seed row
+-4 to +11, as 16 paired reads of 32 samples. The patch buffer keeps the 16
+samples of each row that the filters use. The horizontal phase evaluates the
+``POSITIONS`` horizontal candidates over the 8 block rows as those rows
+arrive. The vertical phase then filters the best horizontal candidate over all
+16 rows and evaluates its two vertical neighbours. With a patch buffer per
+window, the vertical phase of the first window overlaps the reads of the
+second. The engine sends two result beats per block, inter-view first.
+
+Throughput
+----------
+
+An engine needs about 48 cycles for a block when no other requester wants its
+banks. The 32 paired reads take one cycle each, the last response arrives 6
+cycles after the last request, and the vertical phase of the second window
+with the cost compare and the result beats takes about 10 more. The remaining
+16 of the 64 cycles are the contention budget.
+
+Each CTU of 64 blocks takes 1,024 cycles of the unit. The streams then run at
+these rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Per CTU
+     - Share of cycles
+   * - Block descriptors
+     - 64 packets
+     - 6.3%
+   * - Source
+     - 256 beats
+     - 25%
+   * - Fill, both windows
+     - 256 beats (two new column pairs of 64 rows per window)
+     - 25%
+   * - Results
+     - 128 beats
+     - 12.5%
+
+A block reads 16 bank pairs of each window, that is 32 bank words per window.
+In 64 cycles the four engines read 128 words from each window. Each fill beat
+writes two bank words, and a CTU brings 128 beats per window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Banks
+     - Read load
+     - Fill load
+     - Total
+   * - Inter-view
+     - 8
+     - 128 / (8 x 64) = 25%
+     - 256 / (8 x 1,024) = 3.1%
+     - 28%
+   * - Temporal
+     - 4
+     - 128 / (4 x 64) = 50%
+     - 256 / (4 x 1,024) = 6.3%
+     - 56%
+
+For a rough check of the contention budget we treat each bank as one server
+with random arrivals. At load ``u`` a request then waits ``u / (2(1 - u))``
+cycles on average, which is 0.64 cycles at the temporal banks and 0.20 cycles
+at the inter-view banks. Over 16 reads of each window that is about 13 cycles
+per block, inside the 16-cycle budget. The estimate ignores the correlation
+between neighbouring blocks that the bank interleave is there to break, so the
+equal_seeds and workload runs of the testbench are what measure it.
+
+At a new CTU row ``origin_y`` changes and both windows are refilled whole,
+1,536 fill beats at one beat per cycle. Descriptors of the new row wait for
+their pairs, so the unit can lose up to about 1.5 CTU times at the start of
+each CTU row. The rate of one block every 16 cycles holds within a row.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``POSITIONS`` is the number of horizontal quarter-pel positions that an engine
+evaluates in parallel. It is 7, for offsets -3/4 to +3/4 around the seed, and
+trial synthesis may set it anywhere from 5 to 9. It is set once in the RTL
+after the first synthesis has counted cells. The throughput goal scales with
+it, to 16 x ``POSITIONS`` / 7 cycles per block for the unit and 64 x
+``POSITIONS`` / 7 for an engine. The read count of a block does not change
+with ``POSITIONS``, and neither does the 48-cycle schedule. At 5 the engine
+goal is 45.7 cycles, below the uncontended block time, and the temporal banks
+would run at 79% load. A value below 7 therefore needs a faster vertical phase
+before it can be chosen.
+
+Windows
+-------
+
+Each window is 64 rows high and circular in the horizontal direction. Its
+sizes, the column words and pairs, and the mapping from picture columns to
+physical words are given in Atitlan-DRU interface, section Windows. A bank
+word holds 16 horizontally adjacent 8-bit samples.
+
+Physical word ``c`` of row ``r`` is stored at these places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Bank
+     - Address
+   * - Inter-view
+     - ``(c + r) mod 8``
+     - ``r*4 + c/8``
+   * - Temporal
+     - ``(c + r) mod 4``
+     - ``r*4 + c/4``
+
+The row skew spreads the 16 rows of one column word over all banks of its
+window, so blocks with equal seeds do not all queue on one bank. Two adjacent
+words always sit in one even and one odd bank of the same window. The crossbar
+returns the word of the even bank in the low half of a response, and the
+engine swaps the halves when ``c + r`` is odd.
+
+For example, a read of inter-view words 5 and 6 in row 3 goes to banks 0 and 1
+at address 12, and word 5 comes back in the low half. The same read in row 4
+goes to banks 1 and 2, and word 5 comes back in the high half.
+
+Ordering of fills against reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder keeps two state bits per physical pair, *stale* and *armed*, and a
+count of the dispatched blocks that read the pair and have not retired. There
+are 16 pairs in the inter-view window and 8 in the temporal window. A count
+must reach 128, the number of blocks that the four engine queues can hold.
+
+An origin write arms the pairs that enter the window, or all pairs of the
+window when ``origin_y`` changes and on the first origin write after reset.
+The loader accepts a fill beat only into an armed pair whose count is zero,
+and a pair leaves both states after its 64th row. The decoder holds a
+descriptor while any pair that it reads is stale, and holds an origin write
+while any pair of its window is still armed. Origins move in steps of 32
+samples, so a fill beat always covers one whole physical pair. A block
+therefore sees either the old picture pair or the new one, never a mix. The
+rules, and the outcome wherever requests meet, are given in Atitlan-DRU
+interface, sections Fill stream, Origin write and Where requests meet.
+
+When a CTU is done and the origin moves on by 64 columns, two pairs of each
+window enter. Their 128 beats wait until no unretired block reads those pairs,
+and descriptors of the new CTU that read them wait for the refill.
+
+Packets take effect in order, so a descriptor held for a refill also holds
+the packets behind it. The refill of one CTU step is 256 beats, and the
+engines stay busy through it when their queues hold at least 16 blocks between
+them as the origin writes arrive (16 blocks of 16 cycles). When the last
+queued blocks of the old CTU read the pairs that leave, the refill cannot
+start until they retire, and that CTU can lose up to about 256 cycles.
+
+Edges of the window
+~~~~~~~~~~~~~~~~~~~
+
+A seed is clamped only when the 8 rows or columns of the block itself would
+leave the window. Filter taps beyond the window rows or side edges take the
+nearest row or column, and the result carries the clamped and edge flags. The
+decoder sends each engine the first sample index of the patch within the 32
+samples of a read, so the engine can replicate the edge column without knowing
+the window width. With the window on the rows of the CTU, the vertical
+neighbours of block rows 0 and 7, 16 of the 64 blocks of a CTU, use replicated
+rows. Their horizontal candidates are always exact.
+
+Window read pipeline
+--------------------
+
+A read takes at most 6 cycles from the engine's request port register to its
+input register, for every bank, when no other requester wants the same banks.
+The stage estimates below use 100 ps to launch from a register, 55 ps to
+capture into one, 0.82 ps per um of wire, which is the figure of the 104 um
+unbuffered crossing of an engine on M6, and the derated SRAM arcs. They are
+estimates, because the SRAM has only a typical view. Each stage has 882 ps
+(909 ps less 27 ps of setup uncertainty), and stages that cross between the
+levels also carry the 80 ps of clock skew between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Placed
+     - Path into it (estimate)
+   * - 0
+     - Engine request port register
+     - Engine, spine edge
+     -
+   * - 1
+     - Request queue head, one per engine
+     - Centre strip
+     - 115 um and the pass-through multiplexer, 310 ps
+   * - 2
+     - Bank address and control register, after the arbiter
+     - Beside each bank's pins
+     - Arbiter and up to 190 um to the farthest bank, 570 ps
+   * - 3
+     - SRAM samples the address
+     - Bank
+     - 165 ps with the 55 ps derated setup
+   * - 4
+     - Bank read-data register
+     - Beside each bank's pins
+     - 240 ps derated clock to output, 305 ps
+   * - 5
+     - Crossbar output register, 256 bits per engine
+     - Centre strip
+     - Up to 190 um and a 6-to-1 multiplexer per half, 390 ps
+   * - 6
+     - Engine input register
+     - Engine, spine edge
+     - 115 um, 250 ps
+
+The request port uses credits. An engine starts with 4 and spends one per
+request. The top keeps a 4-entry queue per engine, which an uncontended
+request passes straight through, and returns one credit from a register for
+each grant. The credit loop is 4 cycles long, so 4 credits let an engine issue
+one request per cycle. Responses have no backpressure and come back in request
+order, marked by ``win_rsp_valid``. A request takes 6 cycles plus the cycles
+it waits for a grant.
+
+Source slots
+------------
+
+Each engine has two source SRAMs of 256 words of 128 bits, one CTU each.
+Source beat ``k`` of a CTU is written at address ``k`` of its slot's SRAM in
+all four engines at once. CTU number ``n`` (2 bits, counting from 0 after
+reset) uses slot ``n mod 2``. The distributor marks a slot loaded with its CTU
+number after the 256th beat, and the decoder dispatches a descriptor only when
+its CTU is loaded. A slot is released when the descriptor with the last-block
+flag has been dispatched and every dispatched block of that CTU has retired.
+The first beat of the next CTU for that slot waits until then. With two slots
+the source of CTU ``n + 1`` loads in 256 cycles while CTU ``n`` is refined
+over 1,024, so the source port is not the limit. See Atitlan-DRU interface,
+section Source stream.
+
+Clocks, modes and resets
+------------------------
+
+There is one clock, ``clk``, and no asynchronous domain. Clock gates are ICG
+cells behind ``dru_clock_gate``, with their test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 909 ps
+     - 0
+     - Normal operation and scan capture
+   * - ``shift``
+     - 10 ns
+     - 1
+     - Scan shift
+
+``rst_n`` is asserted asynchronously and released synchronously. It enters
+``dru_reset_sync``, two non-scan flops with an asynchronous clear. The
+synchronizer's output is registered once more in each top unit and in the
+register that drives the ``rst_n`` pin of each engine, and the engine
+registers its ``rst_n`` port again. All other flops of both levels have a
+synchronous reset and can be scan flops, which matters because ASAP7 has no
+scan flop with an asynchronous reset. Top units leave reset 3 cycles after
+``rst_n`` rises and engines 4 cycles after.
+
+A reset clears every register of the unit except the SRAM contents. What that
+means at the ports is given in Atitlan-DRU interface, section Reset.
+
+The minimum pulse of 16 cycles is the sum of the stages that the reset must
+pass and the transfers that must die out behind it, with 2 cycles to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Synchronizer
+     - 2
+   * - Unit reset registers
+     - 1
+   * - Engine reset register
+     - 1
+   * - Credit loop, the deepest handshake
+     - 4
+   * - Window read pipeline
+     - 6
+   * - Total
+     - 14
+
+The first three are the path of the reset itself to the last flop of an
+engine. A request or credit launched just before its sender entered reset can
+still be travelling for the length of the credit loop and of the read
+pipeline, and holding reset for that long means none of it is left when the
+units come out.
+
+Each ready output of the top and ``res_valid`` is the AND of its register and
+the synchronizer's output, so it falls with ``rst_n`` and not two edges later.
+The path from the ``rst_n`` pin through the synchronizer's clear to these
+output pins is held to 500 ps by ``set_max_delay``, port delays not counted,
+because it is a combinational path from an asynchronous input. With ``rst_n``
+arriving 273 ps (30%) after an edge, the pins are low 773 ps after it. A
+sender with the largest output budget (455 ps) sees them low by 1,228 ps,
+before the second edge. A transfer at the first edge after ``rst_n`` falls may
+therefore be lost, as the interface allows, and none is accepted later. The
+longest such path, to ``fill_ready`` on the north edge, is estimated at 320
+ps.
+
+Scan
+----
+
+The top has 16 chains, with ``scan_in`` and ``scan_out`` on the south edge,
+and each engine has 4. Top chain ``k`` runs from ``scan_in[k]`` through a
+segment of top flops and then through chain ``k mod 4`` of engine ``k / 4`` to
+``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top chains
+     - Engine
+     - Engine chains
+   * - 0 to 3
+     - ``u_engine0``
+     - 0 to 3
+   * - 4 to 7
+     - ``u_engine1``
+     - 0 to 3
+   * - 8 to 11
+     - ``u_engine2``
+     - 0 to 3
+   * - 12 to 15
+     - ``u_engine3``
+     - 0 to 3
+
+Each top segment takes flops from the part of the spine nearest its engine, so
+a chain crosses into its engine once. The synchronizer's two flops stay off
+the chains. Both levels are balanced to the same clock window, so the chains
+need no lockup latches. With about 9,000 flops per engine at first synthesis,
+an engine chain holds about 2,250 flops.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Level
+     - Size (um)
+     - Wrapper
+   * - Inter-view window
+     - ``fakeram_256x128``
+     - 8
+     - top
+     - 16.72 x 84.0
+     - ``dru_sram_256x128``
+   * - Temporal window
+     - ``fakeram_256x128``
+     - 4
+     - top
+     - 16.72 x 84.0
+     - ``dru_sram_256x128``
+   * - Source buffer
+     - ``fakeram_256x128``
+     - 2 per engine
+     - engine
+     - 16.72 x 84.0
+     - ``dru_sram_256x128``
+   * - Descriptor and result queue
+     - ``fakeregfile_64x64``, two-port
+     - 1 per engine
+     - engine
+     - 8.36 x 28.0
+     - ``dru_regfile_64x64``
+
+That is 24 macros. The queue holds 32 entries of two words, each holding a
+descriptor and later the two result beats of its block. The wrappers carry
+behavioural models, because the regfile model of the kit has the wrong ports.
+
+The kit gives only a typical Liberty view of these macros, so all SRAM arcs
+carry a 10% derate, and figures that depend on these views are estimates. The
+read clock to output is 218 ps typical (240 ps derated), and setup and hold
+are 50 ps. All signal pins are on M4 along one long edge, the west edge in
+orientation R0, and a macro blocks M1 to M4. The 50 ps hold at the inputs is
+met by delay cells in the pin channel.
+
+Physical plan
+-------------
+
+Engine size
+~~~~~~~~~~~
+
+The first estimate gives about 4,500 um2 of standard cells per engine at first
+synthesis, about 9,000 flops of which 4,096 hold the two patches. The macros
+are two SRAMs and the regfile.
+
+* 2 x 16.72 x 84.0 + 8.36 x 28.0 = 2,809 + 234 = 3,043 um2 of macros
+* (4,500 + 3,043) / 0.54 = 13,970 um2 at 54% starting utilization
+* 104 x 135 um = 14,040 um2, which is 53.7%
+
+The figures below take the engine outline as 104 x 135 um. A core margin
+inside the engine adds twice its width to the outline. The height of 135 um
+leaves 51 um under the upright SRAMs for the regfile and logic rows, and the
+width follows from the area. If the first synthesis comes out larger, the
+engine keeps its shape and the die grows with it, while the channel between
+engines stays at 12 um.
+
+Inside an engine in orientation R0 the spine edge is the east edge. The two
+source SRAMs stand upright side by side against the outer (west) edge, and the
+regfile sits below them. All three are mirrored (MY) so that their pins face
+east, towards the logic. Each SRAM has a pin channel on its east side for its
+address, write-data and read-data registers and the hold delay cells of its
+inputs. The port registers line the east edge.
+
+The 627 signal pins are on M4 along the east edge, one pin per 4.5 tracks on
+average. Power pins are on M5.
+
+Die and spine
+~~~~~~~~~~~~~
+
+The engines sit in the four corners, ``u_engine0`` north-west, ``u_engine1``
+north-east, ``u_engine2`` south-west and ``u_engine3`` south-east. The west
+ones are in orientation R0 and the east ones mirrored (MY), so that all four
+face their pins to the spine. The die follows from the engines.
+
+* Core height: 2 x 135 + 12 = 282 um, with the 12 um channel between the two
+  engines of a side.
+* Die: 282 + 2 x 3 = 288 um high with a 3 um margin, and 4:3 gives 384 um wide.
+* Spine: the core is 384 - 6 = 378 um wide, 378 - 2 x 104 = 170 um lie
+  between the engines, and less a 5 um gap at each engine that is 160 um.
+
+The spine needs about that width. Four bank columns take 4 x 16.72 = 66.9 um,
+and the two register channels of the outer columns take 12 um each. The centre
+strip carries roughly 2,000 crossbar wires vertically. M3, M5 and M7 give 64
+vertical tracks per um, and at half occupancy 69 um holds about 2,200 of them,
+so 66.9 + 24 + 69.1 = 160 um. Each side also carries about 1,250 wires from
+the strip to its two engines. Over the banks only M6 runs horizontally, and
+its 252 um over the bank columns give about 1,970 tracks at half occupancy.
+
+Top logic is estimated at 17,000 cells, about 2,700 um2 at the 0.16 um2 per
+cell of the engine estimate (4,500 um2 for 28,000 cells). With the four
+engines (56,160 um2) and the twelve banks (16,854 um2) that fills 71% of the
+378 x 282 um core. The spine is sized by its wiring, not by its cells.
+
+.. list-table:: Top placement, die coordinates in um
+   :header-rows: 1
+
+   * - Object
+     - Orientation
+     - x
+     - y
+   * - ``u_engine0``
+     - R0
+     - 3 to 107
+     - 150 to 285
+   * - ``u_engine2``
+     - R0
+     - 3 to 107
+     - 3 to 138
+   * - ``u_engine1``
+     - MY
+     - 277 to 381
+     - 150 to 285
+   * - ``u_engine3``
+     - MY
+     - 277 to 381
+     - 3 to 138
+   * - West outer bank column
+     - MY
+     - 112.00 to 128.72
+     - banks at 13, 102 and 191
+   * - West register channel
+     -
+     - 128.72 to 140.72
+     - 3 to 285
+   * - West inner bank column
+     - MY
+     - 140.72 to 157.44
+     - banks at 13, 102 and 191
+   * - Centre strip
+     -
+     - 157.44 to 226.56
+     - 3 to 285
+   * - East inner bank column
+     - R0
+     - 226.56 to 243.28
+     - banks at 13, 102 and 191
+   * - East register channel
+     -
+     - 243.28 to 255.28
+     - 3 to 285
+   * - East outer bank column
+     - R0
+     - 255.28 to 272.00
+     - banks at 13, 102 and 191
+
+Each bank is 84 um high, with 5 um between banks and 10 um at the ends. The
+inner columns face their pins to the centre strip, and the outer columns face
+theirs into the register channel, where their bank registers sit. The even
+banks of both windows are on the west side and the odd banks on the east, so
+the even-half multiplexers of the crossbar sit in the west part of the centre
+strip and the odd-half ones in the east part. The temporal banks, which carry
+twice the load, sit in the inner columns.
+
+.. list-table:: Bank placement
+   :header-rows: 1
+
+   * - Column
+     - North
+     - Middle
+     - South
+   * - West outer
+     - inter-view 0
+     - inter-view 2
+     - inter-view 4
+   * - West inner
+     - temporal 0
+     - inter-view 6
+     - temporal 2
+   * - East inner
+     - temporal 1
+     - inter-view 7
+     - temporal 3
+   * - East outer
+     - inter-view 1
+     - inter-view 3
+     - inter-view 5
+
+The centre strip holds the request queues, the arbiter, the crossbar
+multiplexers and output registers, the decoder, the source distributor and the
+result merge, with the loader at its north end under the fill pins.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place
+   * - North
+     - ``fill_*``
+     - M5
+     - Above the centre strip
+   * - West
+     - ``cmd_*``, ``src_*``
+     - M6
+     - Centred on the channel between the west engines
+   * - East
+     - ``res_*``
+     - M6
+     - Centred on the channel between the east engines
+   * - South
+     - ``clk``, ``rst_n``, ``scan_*``
+     - M5
+     - Below the centre strip
+
+An engine routes on M1 to M5. The top routes signals on M1 to M7, and M8 and
+M9 carry power only. Over an engine the top has only M6 and M7 and can place
+no repeaters there. West and east port wires that do not fit the 12 um channel
+between two engines cross an engine on M6 unbuffered, about 85 ps for 104 um,
+and the budgets below assume that for all of them. Over the banks the top
+routes on M5 to M7.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine grid has M1 rails and straps on M4 and M5, with its power pins on
+M5. M5 straps also run over the SRAMs, whose power pins are M4 stripes. The
+top grid adds M6 and M7 straps, which land on the engines' M5 pins and on M5
+straps over the banks, and M8 and M9 carry power only. The top is fed at
+stated points on its M9 straps, at the pitch that chip integration will give.
+
+The drops of the two levels add, because the rails of an engine hang from the
+top grid at its M5 pins. The 3% limit is shared as 1.0% inside an engine and
+2.0% at the top, with each SRAM taken at 2.5 mW active. That is 7.5 mW of
+macros per engine and 30 mW in the spine.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the south edge below the centre strip. A trunk runs up the
+strip to the die centre and branches to the four engine clock pins. The four
+engines share one pin order, so the north and south branches differ in length
+unless the clock pin is at the middle of the edge, and the top tree pads the
+shorter branches into the 200 to 210 ps window. The flops of the top and the
+twelve bank clock pins are balanced to the flops of the engines. SRAM clock
+pins are left off the macro tree and hung on the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Insertion at SS
+   * - ``clk`` port to engine clock pins
+     - 200 to 210 ps
+   * - Engine clock pin to its flops and SRAM clock pins
+     - 190 to 220 ps
+   * - ``clk`` port to every flop and SRAM clock pin of both levels
+     - 390 to 430 ps
+
+The 40 ps window grows to 40 + 0.05 x 430 + 0.05 x 390 = 81 ps of skew with
+OCV on both sides, inside the 100 ps limit. The latest sink is 1.05 x 430 =
+452 ps, against the 600 ps limit.
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+Each boundary path runs between a register inside the engine at its spine edge
+and a register of the top in the centre strip. Of the 909 ps period we take
+off 27 ps of setup uncertainty and 80 ps of skew between the levels, which
+leaves 802 ps to share. We estimate each side with the figures of the window
+read pipeline. The engine side is about 100 ps for a flop driving a pin and 55
+ps for a pin into a flop. The top side has the wire from the spine edge of the
+engine to its register, 85 um across the gap and half the spine plus up to 30
+um along the strip. We split the 802 ps in proportion to the two estimates.
+The delay given to the engine is the top's share plus the 80 ps of skew,
+rounded down to 5% of the period. That leaves the engine at least 2.8 times
+its estimate and the top at least 2.4 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top register
+     - Top estimate
+     - Engine budget
+   * - ``win_req_*`` out
+     - Request queue head, 115 um
+     - 209 ps (wire 94, queue multiplexer 60, capture 55)
+     - Output delay 65% (591 ps)
+   * - ``win_req_credit`` in
+     - Credit register, 115 um
+     - 194 ps (launch 100, wire 94)
+     - Input delay 75% (682 ps)
+   * - ``win_rsp_*`` in
+     - Crossbar output register, 115 um
+     - 194 ps
+     - Input delay 75% (682 ps)
+   * - ``blk_*`` in
+     - Decoder dispatch register, 115 um
+     - 194 ps
+     - Input delay 75% (682 ps)
+   * - ``src_*`` in
+     - Distributor register, shared by all four engines, 160 um
+     - 260 ps (launch 100, wire 130, fanout 30)
+     - Input delay 80% (727 ps)
+   * - ``res_valid``, ``res_data``, ``res_last``, ``res_ctu``,
+       ``res_*_word`` out
+     - Result merge input register, 115 um
+     - 209 ps (wire 94, merge select 60, capture 55)
+     - Output delay 65% (591 ps)
+   * - ``res_ready`` in
+     - Result merge, 115 um
+     - 194 ps
+     - Input delay 75% (682 ps)
+   * - ``rst_n`` in
+     - Engine reset register, 115 um
+     - 194 ps
+     - Input delay 75% (682 ps)
+   * - ``scan_*``
+     - Top chain segment
+     -
+     - 30% of the period in mode ``shift``
+
+As an example, at the request port the engine has 909 - 27 - 591 = 291 ps for
+its register and pin driver, and the top has 591 - 80 = 511 ps for the wire
+and the queue head. The minimum delay of the engine ports is 0, and hold at
+the port registers is repaired inside the engine.
+
+Top I/O budgets
+~~~~~~~~~~~~~~~
+
+The stated delay of each interface applies to its ready signal in the other
+direction too. Port drivers are ``BUFx2_ASAP7_75t_L`` and output loads are 10
+fF. Budgets count from the mean clock arrival at the port registers. The top
+has 882 ps less the budget for its part of each path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Budget
+     - Left inside
+     - First or last register
+     - Estimate
+   * - ``fill_valid``, ``fill_addr``, ``fill_data``
+     - North
+     - Input 455 ps
+     - 427 ps
+     - Fill input register, north end of the centre strip
+     - 70 ps
+   * - ``fill_ready``
+     - North
+     - Output 455 ps
+     - 427 ps
+     - Fill ready register
+     - 130 ps
+   * - ``cmd_valid``, ``cmd_data``
+     - West
+     - Input 365 ps
+     - 517 ps
+     - Command input register, west part of the centre strip
+     - 185 ps
+   * - ``cmd_ready``
+     - West
+     - Output 365 ps
+     - 517 ps
+     - Command ready register
+     - 250 ps
+   * - ``src_valid``, ``src_data``
+     - West
+     - Input 320 ps
+     - 562 ps
+     - Source input register, west part of the centre strip
+     - 185 ps
+   * - ``src_ready``
+     - West
+     - Output 320 ps
+     - 562 ps
+     - Source ready register
+     - 250 ps
+   * - ``res_valid``, ``res_data``
+     - East
+     - Output 410 ps
+     - 472 ps
+     - Result output register, east part of the centre strip
+     - 250 ps
+   * - ``res_ready``
+     - East
+     - Input 410 ps
+     - 472 ps
+     - Result output register enable
+     - 245 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``
+     - South
+     - 30% of the period
+     -
+     -
+     -
+
+The west and east estimates include the 85 ps unbuffered crossing of an engine
+and about 53 um from the engine edge into the centre strip.
