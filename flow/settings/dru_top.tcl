@@ -1,0 +1,33 @@
+# dru_top, around four hardened engines
+
+set top dru_top
+
+# synthesis
+set flavours {L SL}
+set abc_delay_ps 700
+set blackboxes {dru_engine}
+
+# views of hardened levels below this one
+set block_lefs {build/dru_engine/views/dru_engine.lef}
+set block_libs {build/dru_engine/views/dru_engine_SS.lib build/dru_engine/views/dru_engine_TT.lib build/dru_engine/views/dru_engine_FF.lib}
+
+# floorplan
+set core_sizing engines
+set core_margin 2.16
+set macro_halo 1.0
+set row_min_width 14.0
+set engine_channel 6.48
+set bank_channel 16.0
+set tap_distance 25
+set min_routing_layer M2
+set max_routing_layer M7
+
+# power grid
+set pdn_pin_layer M9
+
+# placement
+set place_density 0.62
+# Setup repair aims 30 ps past the period, kept for the clock tree and the
+# routes that come later.
+set repair_setup_margin 30
+set scan_band_rows 8

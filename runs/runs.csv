@@ -1,0 +1,9 @@
+run,level,stage,worst_slack_ps,tns_ps,hold_ps,overflow,drc,design_area_um2,record
+engine-lvt-rvt-first,dru_engine,place,-224.7,-109275,not run,0.10,not run,14086,engine-first-placement.rst
+engine-lvt-rvt-named,dru_engine,place,-246.4,-139176,not run,0.10,not run,14252,engine-first-placement.rst
+engine-lvt-slvt,dru_engine,place,1.6,0,not run,0.10,not run,13668,engine-first-placement.rst
+engine-lvt-slvt-update,dru_engine,place,8.2,0,not run,0.10,not run,13633,engine-first-placement.rst
+engine-margin-30,dru_engine,place,29.3,0,not run,0.10,not run,13633,engine-first-placement.rst
+top-engines-lost,dru_top,place,19.3,0,not run,0.10,not run,70381,top-first-placement.rst
+top-first,dru_top,place,33.8,0,not run,0.10,not run,119342,top-first-placement.rst
+top-margin-30,dru_top,place,48.1,0,not run,0.10,not run,119342,top-first-placement.rst
