@@ -124,13 +124,17 @@ pair ``fill_addr[3:0]`` of window ``fill_addr[10]``. Samples 0 to 15 go to
 physical word ``2p`` and samples 16 to 31 to word ``2p+1``. In window 1,
 ``fill_addr[3]`` must be 0.
 
-A beat is accepted only when its pair is armed and no dispatched block that
-has not retired reads that pair. Otherwise ``fill_ready`` stays low and the
-beat waits. After the 64th beat to an armed pair, the pair is neither stale
-nor armed. The 64 beats of a pair may come in any row order, but each row
-exactly once, and fills must arrive in the order of the origin writes that
-arm their pairs. A beat to a pair that is not armed waits until an origin
-write arms it, so a fill sent ahead of its origin write is held, not written.
+The fill port takes beats into a buffer of two beats, and ``fill_ready``
+falls when the buffer is full. ``fill_ready`` comes from a register, so it
+tells of room in the buffer, not of the offered beat. A beat is written
+only when its pair is armed and no dispatched block that has not retired
+reads that pair. Until then it waits at the head of the buffer, and the
+beats behind it wait too. After the 64th beat to an armed pair, the pair is
+neither stale nor armed. The 64 beats of a pair may come in any row order,
+but each row exactly once, and fills must arrive in the order of the origin
+writes that arm their pairs. A beat to a pair that is not armed waits until
+an origin write arms it, so a fill sent ahead of its origin write is held in
+the buffer and written only after that origin write.
 
 Source stream
 -------------
@@ -273,8 +277,9 @@ An origin write changes the origin of one window. Every physical pair whose
 picture pair is in the new window range but not in the old one is made stale
 and armed, and its row count starts at 0. When ``origin_y`` changes, or on
 the first origin write of the window after reset, every pair of that window
-is made stale and armed. An origin write is held (``cmd_ready`` low) while
-any pair of its window is still armed, so the refills of two origin writes of
+is made stale and armed. An origin write is held while every earlier
+packet has not taken effect, and while any pair of its window is still
+armed, so the refills of two origin writes of
 one window never overlap. An origin moves in steps of 32 samples, which is
 why a fill beat always writes one whole physical pair.
 
@@ -295,8 +300,11 @@ force when it reaches the descriptor (``W`` is the window width):
 The temporal window uses ``mvx``, ``mvy`` and its own origin alike. After
 reset, each window needs an origin write ahead of the first descriptor, since
 a descriptor that reads a stale pair which no origin write has armed waits
-for good. The
-descriptor is held (``cmd_ready`` low) while its CTU number is not loaded in
+for good.
+
+The command port works like the fill port. A packet that must wait is held
+inside the port, every packet behind it waits, and ``cmd_ready`` falls once
+the port's registers are full. A descriptor is held while its CTU number is not loaded in
 its slot, while any physical pair that it reads in either window is stale, or
 while no engine has a free queue entry. It is then dispatched to the engine
 with the most free queue entries (the lowest engine number on a tie), with

@@ -326,9 +326,8 @@ module dru_packet_decoder (
         dispatch_pairs <= {24{go}} & issue_pairs;
     end
 
-    // Lambda table, one clock gate per entry
-    // Every entry loads from one shared bus, which is zero in reset, so the table needs
-    // no reset gate per bit.
+    // Lambda table, one clock gate per entry. Every entry loads from one shared bus, which
+    // is zero in reset, so the table needs no reset gate per bit.
     wire [15:0] lambda_bus = {16{rst_local_n}} & command[15:0];
 
     genvar entry;

@@ -1,11 +1,10 @@
 // Window loader
 //
-// Fill beats enter a two-entry skid buffer at the port. The beat at its head moves into
-// the request register once its pair is armed, no unretired block reads the pair and the
-// pair still lacks rows. On that move we swap the halves so that the even bank's word is
-// in the low half, and work out the two banks and their address. The loader is one more
-// requester of the arbiter, and a granted beat's data stays one more cycle in the write
-// register, which drives the banks' write-data pins while the SRAMs sample.
+// Fill beats enter a two-entry skid buffer at the port. The head beat moves into the request
+// register once its pair is armed, unread and still short of rows, and on that move we put
+// the even bank's word in the low half and work out the two banks and their address. The
+// loader is one more requester of the arbiter, and a granted beat's data waits one cycle in
+// the write register, which drives the banks' write-data pins while the SRAMs sample.
 module dru_window_loader (
     input  wire         clk,
     input  wire         rst_sync_n,
