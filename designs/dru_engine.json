@@ -45,11 +45,27 @@
       "tb/dru_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_counts.hex",
+      "tests/cases/model_commands.hex",
+      "tests/cases/model_fills.hex",
+      "tests/cases/model_sources.hex",
+      "tests/cases/model_results.hex"
+    ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=equal_seeds"
+      "+test=workload +seed=1",
+      "+test=equal_seeds +seed=2",
+      "+test=origin_moves +seed=3",
+      "+test=ctu_ahead +seed=4",
+      "+test=edges +seed=5",
+      "+test=resets +seed=6",
+      "+test=stalls +seed=7",
+      "+test=model",
+      "+test=registers +seed=8",
+      "+test=positions +seed=9",
+      "+test=contention +seed=10",
+      "+test=stalls +seed=12"
     ],
     "instance": "dut.u_engine0"
   },

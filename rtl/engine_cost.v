@@ -103,11 +103,17 @@ module engine_cost #(
 
     // Lambda of a pass is steady long before its SATDs arrive, so its terms are registered.
     reg [11:0] horizontal_terms [1:4];
-    integer    half_bits;
+
+    wire [11:0] term_1 = lambda_term(horizontal_lambda, 3'd1);
+    wire [11:0] term_2 = lambda_term(horizontal_lambda, 3'd2);
+    wire [11:0] term_3 = lambda_term(horizontal_lambda, 3'd3);
+    wire [11:0] term_4 = lambda_term(horizontal_lambda, 3'd4);
 
     always @(posedge clk) begin
-        for (half_bits = 1; half_bits <= 4; half_bits = half_bits + 1)
-            horizontal_terms[half_bits] <= lambda_term(horizontal_lambda, half_bits[2:0]);
+        horizontal_terms[1] <= term_1;
+        horizontal_terms[2] <= term_2;
+        horizontal_terms[3] <= term_3;
+        horizontal_terms[4] <= term_4;
     end
 
     // horizontal costs in tie order
