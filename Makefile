@@ -21,9 +21,11 @@ SYNTH_RTL := $(filter-out rtl/dru_clock_gate.v,$(RTL))
 COMMON := flow/kit.tcl flow/load.tcl
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all engine top abstract libs ci early check-floorplan check-floorplan-top check-floorplan-bad clean \
+.PHONY: all engine top abstract libs ci early check-floorplan check-floorplan-top check-floorplan-bad clean model-test vectors \
   engine-synth engine-floorplan engine-pdn engine-global-place engine-place \
-  top-synth top-floorplan top-pdn top-global-place top-place
+  engine-cts engine-global-route engine-route engine-final \
+  top-synth top-floorplan top-pdn top-global-place top-place \
+  top-cts top-global-route top-route top-final
 
 all: engine top
 
@@ -39,8 +41,14 @@ build/lib/.unpacked:
 	cp $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_{L,R,SL}VT_{SS,TT,FF}_nldm_220123.lib build/lib/
 	touch $@
 
+# Kit views for streaming
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+KIT_GDS := $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
 # Stages of one level: $(1) is the level, $(2) its short name, $(3) the target
-# that makes the views of the levels below it, $(4) those views.
+# that makes the views of the levels below it, $(4) those views, $(5) their GDS.
 define stages
 $(2)-synth: libs
 	@$$(STAGE) $(1) synth $$(SYNTH_RTL) flow/synth.tcl flow/kit.tcl flow/dru_clock_gate.v \
@@ -66,21 +74,41 @@ $(2)-place: $(2)-global-place
 	@$$(STAGE) $(1) place build/$(1)/global_place.odb flow/place.tcl flow/report.tcl flow/checks.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/place.tcl
+
+$(2)-cts: $(2)-place
+	@$$(STAGE) $(1) cts build/$(1)/place.odb flow/cts.tcl flow/timing_report.tcl flow/checks.tcl \
+	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
+	  env LEVEL=$(1) $$(OPENROAD) flow/cts.tcl
+
+$(2)-global-route: $(2)-cts
+	@$$(STAGE) $(1) global_route build/$(1)/cts.odb flow/global_route.tcl flow/timing_report.tcl flow/checks.tcl \
+	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
+	  env LEVEL=$(1) $$(OPENROAD) flow/global_route.tcl
+
+$(2)-route: $(2)-global-route
+	@$$(STAGE) $(1) route build/$(1)/global_route.odb flow/route.tcl \
+	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
+	  env LEVEL=$(1) $$(OPENROAD) flow/route.tcl
+
+$(2)-final: $(2)-route
+	@$$(STAGE) $(1) final build/$(1)/route.odb flow/final.tcl flow/timing_report.tcl flow/gds.sh \
+	  $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) $(5) -- \
+	  bash -c 'env LEVEL=$(1) $$(OPENROAD) flow/final.tcl && flow/gds.sh $(1) "$$(KIT_LEFS) $(filter %.lef,$(4))" "$$(KIT_GDS) $(5)"'
 endef
 
-engine: engine-place
-top: top-place
+engine: engine-final abstract
+top: top-final
 
 ENGINE_VIEWS := build/dru_engine/views/dru_engine.lef \
   $(foreach corner,SS TT FF,build/dru_engine/views/dru_engine_$(corner).lib)
 
 $(eval $(call stages,dru_engine,engine,,))
-$(eval $(call stages,dru_top,top,abstract,$(ENGINE_VIEWS)))
+$(eval $(call stages,dru_top,top,abstract,$(ENGINE_VIEWS),build/dru_engine/final.gds))
 
-# abstract of the placed engine for the top: outline, pins and obstructions,
+# abstract of the routed engine for the top: outline, pins and obstructions,
 # and one Liberty view for each corner, each from a session of its own
-abstract: engine-place
-	@$(STAGE) dru_engine abstract build/dru_engine/place.odb flow/abstract.tcl $(COMMON) \
+abstract: engine-final
+	@$(STAGE) dru_engine abstract build/dru_engine/final.odb build/dru_engine/final.spef flow/abstract.tcl $(COMMON) \
 	  flow/settings/dru_engine.tcl constraints/dru_engine.func.sdc -- \
 	  bash -c 'for corner in SS TT FF; do env LEVEL=dru_engine CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done'
 
@@ -100,19 +128,205 @@ check-floorplan-bad: engine-place
 	@grep "^FAIL  signals routed at most on M5" build/dru_engine/check_floorplan_bad.log
 	@echo "check_floorplan caught the wrong layer"
 
-early: engine-place abstract top-synth
+# The top's early run needs no engine views: without them the engine's own
+# paths are left out, which the whole run then judges.
+early: engine-place top-synth
 	$(PINNED) signoff run signoff/dru_engine.toml --early build/dru_engine/place.odb
 	$(PINNED) signoff run signoff/dru_top.toml --early build/dru_top/synth.v
 
 # Every step runs even when an earlier one fails, so one failure hides no other.
 ci: libs
 	@failed=""; \
-	$(PINNED) signoff run signoff/dru_top.toml --only lock,design,bench --out build/signoff/ci || failed="$$failed bench"; \
+	$(PINNED) signoff run signoff/dru_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci || failed="$$failed bench"; \
 	$(MAKE) engine-place || failed="$$failed flow"; \
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) check-floorplan check-floorplan-bad || failed="$$failed floorplan"; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
 
+# reference model
+model-test:
+	python3 -m unittest discover -s model
+	python3 model/make_vectors.py --positions 7 --check
+
+vectors:
+	python3 model/make_vectors.py --positions 7
+
 clean:
 	rm -rf build/dru_engine build/dru_top build/lib
+
+# Project checks beyond signoff
+# Each reads the databases of SCRIPT_STAGE (place until the routed ones exist)
+# and writes under build/scripts. Each *-bad target runs a case from
+# tests/cases and fails unless the check catches it.
+
+SCRIPT_STAGE ?= place
+SCRIPTS := build/scripts
+NETLISTS := $(SCRIPTS)/netlist
+SCRIPT_LIBS = $(wildcard build/lib/asap7sc7p5t_*_LVT_SS_*.lib build/lib/asap7sc7p5t_*_SLVT_SS_*.lib)
+STA := sta -no_splash -exit
+SCAN_MODELS := rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_64x64.v
+VERILATOR := verilator --binary --timing -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+
+.PHONY: script-netlists fourstate fourstate-bad scan-sim scan-sim-bad flat-timing flat-timing-bad \
+  clock-report clock-report-bad window-read-report window-read-report-bad level-report level-report-bad \
+  script-checks script-checks-bad
+
+script-netlists: libs
+	mkdir -p $(NETLISTS)
+	for level in dru_engine dru_top; do \
+	  env LEVEL=$$level DATABASE=build/$$level/$(SCRIPT_STAGE).odb OUT=$(NETLISTS)/$$level \
+	    $(PINNED) $(OPENROAD) scripts/export_level.tcl > $(SCRIPTS)/export_$$level.log 2>&1 \
+	    || { tail -n 20 $(SCRIPTS)/export_$$level.log; exit 1; }; \
+	  tail -n 1 $(SCRIPTS)/export_$$level.log; \
+	done
+
+# four-state reset on the RTL
+fourstate:
+	mkdir -p $(SCRIPTS)/fourstate
+	iverilog -g2005 -o $(SCRIPTS)/fourstate/fourstate.vvp -s fourstate_tb tb/fourstate_tb.v $(RTL) rtl/macros/*.v
+	$(PINNED) vvp -n $(SCRIPTS)/fourstate/fourstate.vvp | tee $(SCRIPTS)/fourstate/fourstate.log
+	@grep -q "^PASS fourstate" $(SCRIPTS)/fourstate/fourstate.log
+
+# A synchronizer without its asynchronous clear must fail.
+fourstate-bad:
+	mkdir -p $(SCRIPTS)/fourstate
+	iverilog -g2005 -o $(SCRIPTS)/fourstate/bad.vvp -s fourstate_tb tb/fourstate_tb.v \
+	  $(filter-out rtl/dru_reset_sync.v,$(RTL)) rtl/macros/*.v tests/cases/fourstate/dru_reset_sync.v
+	$(PINNED) vvp -n $(SCRIPTS)/fourstate/bad.vvp > $(SCRIPTS)/fourstate/bad.log
+	@grep "^FAIL fourstate" $(SCRIPTS)/fourstate/bad.log
+	@echo "fourstate caught the reset synchronizer without its clear"
+
+# scan shift through every chain of both levels
+$(SCRIPTS)/cells.v: script-netlists
+	python3 scripts/cell_models.py --liberty $(SCRIPT_LIBS) --netlist $(NETLISTS)/dru_engine.v $(NETLISTS)/dru_top.v \
+	  --skip fakeram_256x128 fakeregfile_64x64 --out $@
+
+scan-sim: $(SCRIPTS)/cells.v
+	mkdir -p $(SCRIPTS)/scan
+	python3 scripts/scan_chains.py --liberty $(SCRIPT_LIBS) --engine $(NETLISTS)/dru_engine.v \
+	  --top $(NETLISTS)/dru_top.v --out $(SCRIPTS)/scan
+	$(PINNED) $(VERILATOR) --top-module scan_shift_tb -GLEVEL=0 --Mdir $(SCRIPTS)/scan/engine -o scan_engine \
+	  tb/scan_shift_tb.v $(SCRIPTS)/cells.v $(NETLISTS)/dru_engine.v $(SCAN_MODELS) > $(SCRIPTS)/scan/engine_build.log 2>&1
+	$(PINNED) $(VERILATOR) --top-module scan_shift_tb -GLEVEL=1 --Mdir $(SCRIPTS)/scan/top -o scan_top \
+	  tb/scan_shift_tb.v $(SCRIPTS)/cells.v $(NETLISTS)/dru_top.v $(NETLISTS)/dru_engine.v $(SCAN_MODELS) \
+	  > $(SCRIPTS)/scan/top_build.log 2>&1
+	$(PINNED) $(SCRIPTS)/scan/engine/scan_engine +chains=$(SCRIPTS)/scan/dru_engine.chains | tee $(SCRIPTS)/scan/engine.log
+	$(PINNED) $(SCRIPTS)/scan/top/scan_top +chains=$(SCRIPTS)/scan/dru_top.chains | tee $(SCRIPTS)/scan/top.log
+	@grep -q "^PASS 4 chains" $(SCRIPTS)/scan/engine.log
+	@grep -q "^PASS 16 chains" $(SCRIPTS)/scan/top.log
+
+# An engine netlist whose first scan flop has no scan enable must fail.
+scan-sim-bad: $(SCRIPTS)/cells.v
+	mkdir -p $(SCRIPTS)/scan_bad
+	sed -f tests/cases/scan_sim/tie_scan_enable.sed $(NETLISTS)/dru_engine.v > $(SCRIPTS)/scan_bad/dru_engine.v
+	python3 scripts/scan_chains.py --liberty $(SCRIPT_LIBS) --engine $(SCRIPTS)/scan_bad/dru_engine.v \
+	  --out $(SCRIPTS)/scan_bad
+	$(PINNED) $(VERILATOR) --top-module scan_shift_tb -GLEVEL=0 --Mdir $(SCRIPTS)/scan_bad/engine -o scan_engine \
+	  tb/scan_shift_tb.v $(SCRIPTS)/cells.v $(SCRIPTS)/scan_bad/dru_engine.v $(SCAN_MODELS) \
+	  > $(SCRIPTS)/scan_bad/engine_build.log 2>&1
+	$(PINNED) $(SCRIPTS)/scan_bad/engine/scan_engine +chains=$(SCRIPTS)/scan_bad/dru_engine.chains \
+	  > $(SCRIPTS)/scan_bad/engine.log
+	@grep "^FAIL" $(SCRIPTS)/scan_bad/engine.log
+	@echo "scan-sim caught the flop without scan enable"
+
+# flat timing of both levels, func and shift at SS and FF, one session each
+flat-timing: script-netlists
+	@failed=""; \
+	for run in func:SS func:FF shift:SS shift:FF; do \
+	  env MODE=$${run%:*} CORNER=$${run#*:} NETLISTS=$(NETLISTS) OUT=$(SCRIPTS)/flat_timing \
+	    $(PINNED) $(STA) scripts/flat_timing.tcl > $(SCRIPTS)/flat_timing_$${run%:*}_$${run#*:}.log 2>&1 & \
+	done; wait; \
+	for run in func_SS func_FF shift_SS shift_FF; do \
+	  cat $(SCRIPTS)/flat_timing/$$run.txt 2>/dev/null | sed -n '1,/^$$/p' || true; \
+	  grep -q "^PASS flat timing" $(SCRIPTS)/flat_timing_$$run.log || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat-timing failed:$$failed"; exit 1; fi
+
+# Engine 1 made half again as slow must fail setup by more than 200 ps, well
+# beyond what the placed databases miss by today.
+flat-timing-bad: script-netlists
+	-env MODE=func CORNER=SS NETLISTS=$(NETLISTS) OUT=$(SCRIPTS)/flat_timing_bad CASE=tests/cases/flat_timing/slow_engine.tcl \
+	  $(PINNED) $(STA) scripts/flat_timing.tcl > $(SCRIPTS)/flat_timing_bad.log 2>&1
+	@grep "^FAIL flat timing func SS: setup" $(SCRIPTS)/flat_timing_bad.log
+	@awk '/^  setup worst/ { print; found = 1; if ($$3 > -200) exit 1 } END { if (!found) exit 1 }' \
+	  $(SCRIPTS)/flat_timing_bad.log
+	@echo "flat-timing caught the slow engine"
+
+# clock insertion and skew across both levels at SS and FF
+clock-report: script-netlists
+	@failed=""; \
+	for corner in SS FF; do \
+	  env MODE=func CORNER=$$corner NETLISTS=$(NETLISTS) OUT=$(SCRIPTS)/clock_report \
+	    $(PINNED) $(STA) scripts/clock_report.tcl > $(SCRIPTS)/clock_report_$$corner.log 2>&1 & \
+	done; wait; \
+	for corner in SS FF; do \
+	  cat $(SCRIPTS)/clock_report/$$corner.txt 2>/dev/null || tail -n 5 $(SCRIPTS)/clock_report_$$corner.log; \
+	  grep -q "^PASS clock report" $(SCRIPTS)/clock_report_$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-report failed:$$failed"; exit 1; fi
+
+# Engine 2's tree made half again as slow must fail.
+clock-report-bad: script-netlists
+	-env MODE=func CORNER=SS NETLISTS=$(NETLISTS) OUT=$(SCRIPTS)/clock_report_bad CASE=tests/cases/clock_report/slow_engine_tree.tcl \
+	  $(PINNED) $(STA) scripts/clock_report.tcl > $(SCRIPTS)/clock_report_bad.log 2>&1
+	@grep "^FAIL clock report SS" $(SCRIPTS)/clock_report_bad.log
+	@echo "clock-report failed on the slow engine tree"
+
+# registered stages and stage slack of every engine and bank
+window-read-report: script-netlists
+	mkdir -p $(SCRIPTS)/window_read
+	python3 scripts/window_read.py --liberty $(SCRIPT_LIBS) --engine $(NETLISTS)/dru_engine.v \
+	  --top $(NETLISTS)/dru_top.v --out $(SCRIPTS)/window_read/stages.tcl > $(SCRIPTS)/window_read/trace.log \
+	  || { tail -n 5 $(SCRIPTS)/window_read/trace.log; exit 1; }
+	env NETLISTS=$(NETLISTS) STAGES=$(SCRIPTS)/window_read/stages.tcl OUT=$(SCRIPTS)/window_read \
+	  $(PINNED) $(STA) scripts/window_read.tcl > $(SCRIPTS)/window_read/sta.log 2>&1 \
+	  || { tail -n 60 $(SCRIPTS)/window_read/sta.log; exit 1; }
+	cat $(SCRIPTS)/window_read/report.txt
+
+# A bank whose enable is tied high must fail the trace.
+window-read-report-bad: script-netlists
+	mkdir -p $(SCRIPTS)/window_read_bad
+	sed -f tests/cases/window_read/bank_enable_tied.sed $(NETLISTS)/dru_top.v > $(SCRIPTS)/window_read_bad/dru_top.v
+	-python3 scripts/window_read.py --liberty $(SCRIPT_LIBS) --engine $(NETLISTS)/dru_engine.v \
+	  --top $(SCRIPTS)/window_read_bad/dru_top.v --out $(SCRIPTS)/window_read_bad/stages.tcl \
+	  > $(SCRIPTS)/window_read_bad/trace.log
+	@grep "^FAIL window read: 4 of 48 paths, first: u_engine0 bank 5" $(SCRIPTS)/window_read_bad/trace.log
+	@echo "window-read-report caught the tied bank enable"
+
+# SLVT share and utilization per level, with the floorplan check. It reads the
+# placed databases as they stand and builds none of them.
+level-report:
+	mkdir -p $(SCRIPTS)/level
+	-env LEVEL=dru_engine $(PINNED) $(OPENROAD) flow/check_floorplan.tcl > $(SCRIPTS)/level/check_dru_engine.log 2>&1
+	-env LEVEL=dru_top $(PINNED) $(OPENROAD) flow/check_floorplan.tcl > $(SCRIPTS)/level/check_dru_top.log 2>&1
+	python3 scripts/level_report.py \
+	  --level dru_engine build/dru_engine/place_report.txt build/dru_engine/floorplan_area.txt $(SCRIPTS)/level/check_dru_engine.log \
+	  --level dru_top build/dru_top/place_report.txt build/dru_top/floorplan_area.txt $(SCRIPTS)/level/check_dru_top.log
+
+# A placement report with 38% SLVT must fail.
+level-report-bad:
+	mkdir -p $(SCRIPTS)/level
+	echo "check_floorplan: 1 passed, 0 failed" > $(SCRIPTS)/level/check_clean.log
+	echo "utilization 0.5400" > $(SCRIPTS)/level/area_plain.txt
+	-python3 scripts/level_report.py --level dru_engine tests/cases/level_report/slvt_heavy.txt \
+	  $(SCRIPTS)/level/area_plain.txt $(SCRIPTS)/level/check_clean.log > $(SCRIPTS)/level/bad.log
+	@grep "^FAIL level report: dru_engine SLVT 38.0% over 35%" $(SCRIPTS)/level/bad.log
+	@echo "level-report caught the SLVT share"
+
+# Every check runs even when an earlier one fails.
+script-checks:
+	@failed=""; \
+	for check in fourstate scan-sim flat-timing clock-report window-read-report level-report; do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "script checks failed:$$failed"; exit 1; fi; \
+	echo "script checks passed"
+
+script-checks-bad:
+	@failed=""; \
+	for check in fourstate-bad scan-sim-bad flat-timing-bad clock-report-bad window-read-report-bad level-report-bad; do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad cases not caught:$$failed"; exit 1; fi; \
+	echo "every bad case caught"

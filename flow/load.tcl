@@ -8,9 +8,20 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count $::env(THREADS)
 
 # timing views
+# A stage that repairs at several corners names them in corners before it
+# sources this file.
 source $platform_dir/liberty_suppressions.tcl
-foreach lib [concat [kit_libs $corner $flavours] $macro_libs [lsearch -all -inline $block_libs *_$corner.lib]] {
-  read_liberty $lib
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach view $corners {
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+  foreach lib [concat [kit_libs $view $flavours] $macro_libs [lsearch -all -inline $block_libs *_$view.lib]] {
+    read_liberty {*}$corner_args $lib
+  }
 }
 
 # Reads the mode's SDC and stops on any name in it that matches nothing.

@@ -7,3 +7,9 @@ engine-margin-30,dru_engine,place,29.3,0,not run,0.10,not run,13633,engine-first
 top-engines-lost,dru_top,place,19.3,0,not run,0.10,not run,70381,top-first-placement.rst
 top-first,dru_top,place,33.8,0,not run,0.10,not run,119342,top-first-placement.rst
 top-margin-30,dru_top,place,48.1,0,not run,0.10,not run,119342,top-first-placement.rst
+engine-cts-lvt,dru_engine,cts,20.3,0,met,not run,not run,not kept,engine-clock-tree.rst
+engine-cts-slvt,dru_engine,cts,20.1,0,met,not run,not run,15051,engine-clock-tree.rst
+engine-cts-scan-enable,dru_engine,cts,20.3,0,met,not run,not run,15309,engine-global-route.rst
+engine-grt-repair-stopped,dru_engine,global_route,not finished,not finished,not finished,0,not run,not kept,engine-global-route.rst
+engine-grt,dru_engine,global_route,-416.4,-70547,-242.0,0,not run,15309,engine-global-route.rst
+engine-route-stopped,dru_engine,route,not finished,not finished,not finished,0,16649 after first pass,15309,engine-detailed-route.rst

@@ -25,6 +25,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "dru_engine"
 lef = "build/dru_engine/views/dru_engine.lef"
+gds = "build/dru_engine/final.gds"
 lib = { slow = "build/dru_engine/views/dru_engine_SS.lib", typical = "build/dru_engine/views/dru_engine_TT.lib", fast = "build/dru_engine/views/dru_engine_FF.lib" }
 
 [[inserted]]

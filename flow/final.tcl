@@ -1,0 +1,28 @@
+# Routed level: database, DEF, netlist and parasitics
+
+set corners {SS FF}
+source flow/load.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# outputs
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+foreach view $corners {
+  read_spef -corner $view $build/final.spef
+}
+
+# reports
+set stage final
+source flow/timing_report.tcl
+save_image -width 500 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png

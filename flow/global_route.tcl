@@ -1,0 +1,35 @@
+# Global route, judged on its parasitics
+
+set corners {SS FF}
+source flow/load.tcl
+source flow/settings/$level.route.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route
+global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
+
+# Repair is left to the earlier stages. Here each repeater or hold buffer
+# reroutes its nets at once, and on the engine repair_design alone ran past
+# 15 minutes.
+check_placement -verbose
+write_db $build/global_route.odb
+
+# reports
+estimate_parasitics -global_routing
+set stage global_route
+source flow/timing_report.tcl
+
+# checks
+source flow/checks.tcl

@@ -1,0 +1,23 @@
+# dru_engine, from the clock tree on
+
+# clock tree
+# SLVT buffers and gates keep the tree's insertion delay down. They are a
+# few hundred cells against the SLVT limit.
+set clock_wire_layer M5
+set clock_gate_cell ICGx5_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# timing repair
+set cts_setup_margin 20
+# Flat timing reads hold inside a block a few ps worse than the block alone.
+set hold_margin 10
+
+# global route
+# Clock nets keep to M4 and M5, which the tree's wire estimate assumes.
+set clock_min_layer M4
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25}
+
+# detailed route and fill
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
