@@ -109,8 +109,9 @@ engines 1 and 3 the temporal window first, so that about two engines share
 each window at any time.
 
 For one block and one window the sequencer reads a patch of 16 rows, seed row
--4 to +11, as 16 paired reads of 32 samples. The patch buffer keeps the 16
-samples of each row that the filters use. The horizontal phase evaluates the
+-4 to +11, as paired reads of 32 samples. Rows -4 and +11 meet only the zero
+end taps of the 3/4 and 1/4 filters, so the sequencer reads the other 14 rows
+and the patch buffer keeps the 16 samples of each that the filters use. The horizontal phase evaluates the
 ``POSITIONS`` horizontal candidates over the 8 block rows as those rows
 arrive. The vertical phase then filters the best horizontal candidate over all
 16 rows and evaluates its two vertical neighbours. With a patch buffer per
@@ -121,7 +122,7 @@ Throughput
 ----------
 
 An engine needs about 48 cycles for a block when no other requester wants its
-banks. The 32 paired reads take one cycle each, the last response arrives 6
+banks. The 28 paired reads take one cycle each, the last response arrives 6
 cycles after the last request, and the vertical phase of the second window
 with the cost compare and the result beats takes about 10 more. The remaining
 16 of the 64 cycles are the contention budget.
@@ -487,8 +488,7 @@ Memories
      - 8.36 x 28.0
      - ``dru_regfile_64x64``
 
-That is 24 macros. The queue holds 32 entries of two words, each holding a
-descriptor and later the two result beats of its block. The wrappers carry
+That is 24 macros. The queue holds 32 descriptors of two words each. The wrappers carry
 behavioural models, because the regfile model of the kit has the wrong ports.
 
 The kit gives only a typical Liberty view of these macros, so all SRAM arcs
@@ -517,7 +517,14 @@ inside the engine adds twice its width to the outline. The height of 135 um
 leaves 51 um under the upright SRAMs for the regfile and logic rows, and the
 width follows from the area. If the first synthesis comes out larger, the
 engine keeps its shape and the die grows with it, while the channel between
-engines stays at 12 um.
+engines stays at 12 um or less.
+
+The first synthesis came out larger: 9,452 um2 of standard cells and 13,535
+flops (runs/engine-first-synthesis.rst). At 54% the engine core is then
+133.5 x 173.3 um and its outline 137.8 x 177.7 um, and the die grows to
+488.2 x 366.1 um with a channel of 6.4 um between the engines of one side
+(runs/top-first-placement.rst). The figures that follow are those of the
+first estimate, and the layout runs give the built ones.
 
 Inside an engine in orientation R0 the spine edge is the east edge. The two
 source SRAMs stand upright side by side against the outer (west) edge, and the
@@ -729,10 +736,12 @@ leaves 802 ps to share. We estimate each side with the figures of the window
 read pipeline. The engine side is about 100 ps for a flop driving a pin and 55
 ps for a pin into a flop. The top side has the wire from the spine edge of the
 engine to its register, 85 um across the gap and half the spine plus up to 30
-um along the strip. We split the 802 ps in proportion to the two estimates.
-The delay given to the engine is the top's share plus the 80 ps of skew,
-rounded down to 5% of the period. That leaves the engine at least 2.8 times
-its estimate and the top at least 2.4 times.
+um along the strip, at most 260 ps. We give every engine port the same delay,
+45% of the period (409 ps), counted from the mean clock arrival. The top then
+has 409 - 80 = 329 ps for its side, which covers the largest estimate, and the
+engine has 909 - 27 - 409 = 473 ps, more than four times its own. A single
+figure keeps the engine's view and the top's constraints simple, and the
+routed top's flat timing shows whether any port needs a different split.
 
 .. list-table::
    :header-rows: 1
@@ -744,45 +753,45 @@ its estimate and the top at least 2.4 times.
    * - ``win_req_*`` out
      - Request queue head, 115 um
      - 209 ps (wire 94, queue multiplexer 60, capture 55)
-     - Output delay 65% (591 ps)
+     - Output delay 45% (409 ps)
    * - ``win_req_credit`` in
      - Credit register, 115 um
      - 194 ps (launch 100, wire 94)
-     - Input delay 75% (682 ps)
+     - Input delay 45% (409 ps)
    * - ``win_rsp_*`` in
      - Crossbar output register, 115 um
      - 194 ps
-     - Input delay 75% (682 ps)
+     - Input delay 45% (409 ps)
    * - ``blk_*`` in
      - Decoder dispatch register, 115 um
      - 194 ps
-     - Input delay 75% (682 ps)
+     - Input delay 45% (409 ps)
    * - ``src_*`` in
      - Distributor register, shared by all four engines, 160 um
      - 260 ps (launch 100, wire 130, fanout 30)
-     - Input delay 80% (727 ps)
+     - Input delay 45% (409 ps)
    * - ``res_valid``, ``res_data``, ``res_last``, ``res_ctu``,
        ``res_*_word`` out
      - Result merge input register, 115 um
      - 209 ps (wire 94, merge select 60, capture 55)
-     - Output delay 65% (591 ps)
+     - Output delay 45% (409 ps)
    * - ``res_ready`` in
      - Result merge, 115 um
      - 194 ps
-     - Input delay 75% (682 ps)
+     - Input delay 45% (409 ps)
    * - ``rst_n`` in
      - Engine reset register, 115 um
      - 194 ps
-     - Input delay 75% (682 ps)
+     - Input delay 45% (409 ps)
    * - ``scan_*``
      - Top chain segment
      -
      - 30% of the period in mode ``shift``
 
-As an example, at the request port the engine has 909 - 27 - 591 = 291 ps for
-its register and pin driver, and the top has 591 - 80 = 511 ps for the wire
-and the queue head. The minimum delay of the engine ports is 0, and hold at
-the port registers is repaired inside the engine.
+As an example, at the request port the engine has 909 - 27 - 409 = 473 ps for
+its register and pin driver, and the top has 409 - 80 = 329 ps for the wire
+and the queue head (209 ps estimated). The minimum delay of the engine ports
+is 0, and hold at the port registers is repaired inside the engine.
 
 Top I/O budgets
 ~~~~~~~~~~~~~~~
