@@ -16,9 +16,16 @@ The stage now sets the layers with ``set_routing_layers`` ahead of
     [INFO DRT-0199]   Number of violations = 16649.
     [INFO DRT-0267] cpu time = 01:23:08, elapsed time = 00:12:34, memory = 16391.76 (MB), peak = 17856.27 (MB)
 
-At that pace the router needs well over half an hour more, and the run was
-stopped at the end of the working session, so there is no routed engine
-yet. The database it started from was already far from closure (setup
+The second pass took 21 min 58 s and brought the count down to 1,583::
+
+    [INFO DRT-0199]   Number of violations = 1583.
+    [INFO DRT-0267] cpu time = 02:16:48, elapsed time = 00:21:58, memory = 17718.62 (MB), peak = 20101.46 (MB)
+
+The router was converging, but we stopped it at the start of its third
+pass, 40 minutes in, at the end of the working session. There is no routed
+engine yet. By then the engine's RTL had also changed (``engine_cost.v``),
+and the new netlist differs from the one this run was built on, so the next
+``make engine`` starts again from synthesis. The database it started from was already far from closure (setup
 -416 ps and hold -242 ps at global route, see the record of the global
 route), so its timing after routing would have decided nothing.
 

@@ -12,4 +12,4 @@ engine-cts-slvt,dru_engine,cts,20.1,0,met,not run,not run,15051,engine-clock-tre
 engine-cts-scan-enable,dru_engine,cts,20.3,0,met,not run,not run,15309,engine-global-route.rst
 engine-grt-repair-stopped,dru_engine,global_route,not finished,not finished,not finished,0,not run,not kept,engine-global-route.rst
 engine-grt,dru_engine,global_route,-416.4,-70547,-242.0,0,not run,15309,engine-global-route.rst
-engine-route-stopped,dru_engine,route,not finished,not finished,not finished,0,16649 after first pass,15309,engine-detailed-route.rst
+engine-route-stopped,dru_engine,route,not finished,not finished,not finished,0,1583 after second pass,15309,engine-detailed-route.rst
