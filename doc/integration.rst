@@ -468,6 +468,18 @@ SS) after their leaf (flow/dru_top.clock.tcl), which moves 90 ps of the
 ready and result port paths' budget to the result group. Those paths then
 have 472 - 90 ps (result ports) and 329 - 90 ps (``res_ready``) for the top.
 
+That much skew conflicts with the top's own ports: the merge and result
+registers are also the registers of the top's ``res_ready`` and
+``res_data`` ports, which sign-off holds within 45.5 ps of the port
+registers' mean arrival, and the routed third pass read 90.7 ps. The
+routed ECO (flow/eco.tcl) therefore cuts each chain back to one buffer
+(about 20 ps) and buffers each engine's ``res_valid`` at its pin: placement
+repair had put the first repeater beside the merge, 46 to 155 um away, so
+the engine drove 23 fF of wire at 119 ps of slew and that repeater took
+110 ps (runs/top-third-eco.rst). The result group's top share is thus
+409 ps less the clock offset, as for the other groups, with about 20 ps of
+useful skew on its receiving registers.
+
 Note that the clock reports of the routed levels have measured more than
 80 ps between the levels (README, Targets against measured results). Every
 picosecond of extra offset comes off the top share, and the source group,

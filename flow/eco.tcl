@@ -144,6 +144,69 @@ proc wire_prints {block} {
   return $prints
 }
 
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Nets whose pins changed net, moved or changed footprint, between two pin maps.
+proc changed_nets {pins_before pins_after} {
+  set changed [dict create]
+  dict for {pin entry} $pins_after {
+    if {![dict exists $pins_before $pin]} {
+      dict set changed [lindex $entry 0] 1
+    } elseif {[dict get $pins_before $pin] ne $entry} {
+      dict set changed [lindex $entry 0] 1
+      dict set changed [lindex [dict get $pins_before $pin] 0] 1
+    }
+  }
+  dict for {pin entry} $pins_before {
+    if {![dict exists $pins_after $pin]} {
+      dict set changed [lindex $entry 0] 1
+    }
+  }
+  return $changed
+}
+
+# A copy of a SPEF without the nets named in the dictionary skip.
+proc filter_spef {source target skip} {
+  set in [open $source]
+  set out [open $target w]
+  set names [dict create]
+  set in_map 0
+  set skipping 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$skipping} {
+      if {[string match {\*END*} $line]} {
+        set skipping 0
+      }
+      continue
+    }
+    if {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      dict set names $index $name
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> index]} {
+      set in_map 0
+      set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+      if {[dict exists $skip $name] || [dict exists $skip [string map {\\ {}} $name]]} {
+        set skipping 1
+        incr dropped
+        continue
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $dropped
+}
+
 proc destroy_wires {block names} {
   set destroyed 0
   foreach name $names {
@@ -175,9 +238,212 @@ if {$eco_buffer_repair} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental -allow_congestion
+
+  # useful skew, cut back
+  # Levels that set eco_clock_late_buffers shorten each chain of clock_late
+  # delay buffers that the clock tree stage put ahead of a leaf net
+  # (flow/dru_top.clock.tcl) to that many buffers: the last buffer's loads
+  # move to the output of the one that is kept, and the rest go. At the top
+  # the delayed registers include the result port and merge registers, which
+  # sign-off holds within 45.5 ps of the port registers' mean arrival, and
+  # four buffers put them 90.7 ps late (runs/top-third-pass.rst).
+  if {[info exists eco_clock_late_buffers]} {
+    set chains 0
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clock_late* [$inst getName]]} {
+        continue
+      }
+      set driver [eco_net_driver [[$inst findITerm A] getNet]]
+      if {$driver ne "" && [string match clock_late* [[$driver getInst] getName]]} {
+        continue
+      }
+      set chain [list $inst]
+      while {1} {
+        set next ""
+        foreach load [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+          if {[$load isInputSignal] && [string match clock_late* [[$load getInst] getName]]} {
+            set next [$load getInst]
+          }
+        }
+        if {$next eq ""} {
+          break
+        }
+        lappend chain $next
+      }
+      incr chains
+      if {[llength $chain] <= $eco_clock_late_buffers} {
+        continue
+      }
+      set kept_net [[[lindex $chain [expr {$eco_clock_late_buffers - 1}]] findITerm Y] getNet]
+      set leaf_net [[[lindex $chain end] findITerm Y] getNet]
+      foreach load [$leaf_net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $kept_net
+        }
+      }
+      foreach buffer [lrange $chain $eco_clock_late_buffers end] {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+    if {$chains == 0} {
+      error "eco: no clock_late chain found to cut back"
+    }
+    puts "eco: $chains clock_late chains cut back to $eco_clock_late_buffers buffers, $removed buffers removed"
+  }
+
+  # block outputs
+  # The top's placement repair buffered each engine's res_valid next to the
+  # result merge, so the engine's own output drove 46 to 155 um of wire
+  # (23 fF, 119 ps of slew at SS) and the first buffer took 110 ps
+  # (runs/top-third-pass.rst). Levels that set eco_block_output_reach give
+  # every output of a hardened block whose nearest load lies farther than
+  # that (in um) a buffer just outside the block's edge, which takes over all
+  # of the net's loads.
+  if {[info exists eco_block_output_reach]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set output_master [[ord::get_db] findMaster $eco_block_output_buffer]
+    set output_buffers 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set loads {}
+        set nearest inf
+        foreach load [$net getITerms] {
+          if {$load ne $iterm} {
+            lassign [$load getAvgXY] found load_x load_y
+            set nearest [expr {min($nearest, abs($load_x - $x) + abs($load_y - $y))}]
+            lappend loads $load
+          }
+        }
+        if {![llength $loads] || [llength [$net getBTerms]] || $nearest <= $eco_block_output_reach * $dbu} {
+          continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slack_max] > $eco_block_output_slack} {
+          continue
+        }
+        set step [expr {2 * $dbu}]
+        if {$x >= [$box xMax] - $step} {
+          set x [expr {[$box xMax] + $step}]
+        } elseif {$x <= [$box xMin] + $step} {
+          set x [expr {[$box xMin] - $step - [$output_master getWidth]}]
+        } elseif {$y >= [$box yMax] - $step} {
+          set y [expr {[$box yMax] + $step}]
+        } else {
+          set y [expr {[$box yMin] - $step - [$output_master getHeight]}]
+        }
+        incr output_buffers
+        set buffer [odb::dbInst_create $block $output_master ${eco_name}_output_buffer_$output_buffers]
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${eco_name}_output_net_$output_buffers]
+        foreach load $loads {
+          $load disconnect
+          $load connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+      }
+    }
+    puts "eco: $output_buffers block outputs with a load farther than $eco_block_output_reach um and setup slack within $eco_block_output_slack ps, a buffer at each"
+  }
+
+  # clock pin slew on extracted wires
+  # Sign-off holds clock pins to 60 ps at TT. At the top two leaf nets of the
+  # decoder's issue clock reached 78.9 and 70.3 ps at TT on 19 pins behind a
+  # BUFx16f whose own output had 11 ps: the slew is the leaf wire's
+  # (runs/top-third-pass.rst). Levels that set eco_clock_pin_slew give the
+  # register clock pins of a leaf net over that slew (in ps, at any loaded
+  # corner) a clock buffer of their own at their centre.
+  if {[info exists eco_clock_pin_slew]} {
+    set slow_clocks [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $eco_clock_pin_slew} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict lappend slow_clocks [[$iterm getNet] getName] $iterm
+        }
+      }
+    }
+    set clock_master [[ord::get_db] findMaster $eco_clock_pin_buffer]
+    set clock_buffers_added 0
+    dict for {name loads} $slow_clocks {
+      set net [$block findNet $name]
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      incr clock_buffers_added
+      set buffer [odb::dbInst_create $block $clock_master ${eco_name}_clock_buffer_$clock_buffers_added]
+      $buffer setLocation [expr {int($x / [llength $loads])}] [expr {int($y / [llength $loads])}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${eco_name}_clock_net_$clock_buffers_added]
+      $output setSigType CLOCK
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      puts "eco: [llength $loads] clock pins of $name over $eco_clock_pin_slew ps, on a buffer of their own"
+    }
+  }
+
+  # parasitics of the edited nets
+  # The nets that the edits above rewired keep no valid extraction: a block
+  # output's net now ends at its new buffer, and the wire it had belongs to
+  # the buffer's output. With the extraction alone such nets read as bare
+  # wire: the first try of this round, which buffered 1,099 engine outputs
+  # so, found 4,131 hold endpoints where the unedited extraction had 748,
+  # and was stopped. Every net gets the placement estimate, and the
+  # extraction is read again without the edited nets, so that those and
+  # every net that repair makes keep the estimate and all others their
+  # extracted wires.
+  set edited [changed_nets $pins_before [pin_map $block]]
+  if {[dict size $edited]} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    set kept_spef $build/${eco_name}_unedited.spef
+    set dropped [filter_spef $build/$eco_source.spef $kept_spef $edited]
+    estimate_parasitics -placement
+    foreach view $corners {
+      read_spef -corner $view $kept_spef
+    }
+    puts "eco: [dict size $edited] nets edited, $dropped of them left out of the extraction and estimated"
+    set stage ${eco_name}_edited
+    source flow/timing_report.tcl
+  }
+
+
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
+  # Levels that name eco_hold_cells free those delay cells for hold repair
+  # alone: the platform bars every *xp* cell, the hold buffers HB1xp67 to
+  # HB4xp67 with them, and the top's first routed ECO took 1,593 buffers for
+  # 748 endpoints.
+  if {[info exists eco_hold_cells]} {
+    unset_dont_use [get_lib_cells $eco_hold_cells]
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  if {[info exists eco_hold_cells]} {
+    set_dont_use [get_lib_cells $eco_hold_cells]
+  }
 
   # slew on the extracted wires
   # repair_design judges slew on its own wire estimate, which missed the
@@ -250,24 +516,26 @@ if {$eco_buffer_repair} {
 
   # changed nets
   # A net whose pins changed net, moved or changed footprint loses its wires.
-  set pins_after [pin_map $block]
-  set changed [dict create]
-  dict for {pin entry} $pins_after {
-    if {![dict exists $pins_before $pin]} {
-      dict set changed [lindex $entry 0] 1
-    } elseif {[dict get $pins_before $pin] ne $entry} {
-      dict set changed [lindex $entry 0] 1
-      dict set changed [lindex [dict get $pins_before $pin] 0] 1
-    }
-  }
-  dict for {pin entry} $pins_before {
-    if {![dict exists $pins_after $pin]} {
-      dict set changed [lindex $entry 0] 1
-    }
-  }
+  set changed [changed_nets $pins_before [pin_map $block]]
   set destroyed [destroy_wires $block [dict keys $changed]]
   puts "eco: [dict size $changed] nets changed, wires taken off $destroyed"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/${eco_name}_congestion.rpt
+
+  # full reroute
+  # Levels that set eco_full_reroute take every signal and clock wire off and
+  # route the whole level again on the incremental global route's guides:
+  # the first pass over the die costs the same either way, and the router
+  # starts from no wires instead of from wires that the new cells crowd.
+  set full_reroute [expr {[info exists eco_full_reroute] && $eco_full_reroute}]
+  if {$full_reroute} {
+    set all_routed {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+        lappend all_routed [$net getName]
+      }
+    }
+    puts "eco: full reroute, wires taken off [destroy_wires $block $all_routed] nets"
+  }
 
   # detailed route
   # In a session of its own the router keeps routed nets in its first passes
@@ -343,8 +611,13 @@ if {$eco_buffer_repair} {
   if {[llength $disturbed]} {
     puts "eco: unchanged nets rerouted: [lrange $disturbed 0 19]"
   }
-  if {$lost > [dict size $changed]} {
-    error "the detailed route rerouted $lost nets where the ECO changed [dict size $changed]"
+  # The first routed ECO of the engine rerouted the whole block (1,482,026
+  # violations at 60%). A route that takes the wires of more than half the
+  # routed nets is such a full reroute, and stops the stage; the database is
+  # written first so that it can be read.
+  if {!$full_reroute && $lost > [dict size $wires_before] / 2} {
+    write_db $build/${eco_name}_rerouted.odb
+    error "the detailed route rerouted $lost of [dict size $wires_before] nets where the ECO changed [dict size $changed]"
   }
 }
 

@@ -67,10 +67,34 @@ set eco_paths 500
 # at FF (TNS -4.4 ns) that nothing after the clock tree had repaired. The
 # top's ECO now runs once the engine is done, with the memory to itself.
 set eco_buffer_repair 1
-set eco_hold_margin 12
+# The engine's first routed round repaired hold with 12 ps of margin and
+# read -6.1 ps at FF on its new extraction (runs/engine-third-pass.rst), so
+# the top, where a second round costs another full detailed-route pass over
+# the die, repairs with 20.
+set eco_hold_margin 20
 set eco_slew_margin 20
 set eco_slew_buffer BUFx4_ASAP7_75t_L
 
 # detailed route and fill
 set route_iterations 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The routed ECO cuts the useful-skew chains back to one buffer (port skew of
+# the result registers), buffers every engine output whose nearest load lies
+# over 30 um away and whose setup slack is within 30 ps (the first try,
+# without the slack bound, buffered 1,099 outputs), and frees the hold
+# buffers for its hold repair (flow/eco.tcl).
+set eco_clock_late_buffers 1
+set eco_block_output_reach 30
+set eco_block_output_slack 30
+set eco_block_output_buffer BUFx12f_ASAP7_75t_SL
+set eco_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Register clock pins over 55 ps of slew on the extracted wires (SS and FF
+# loaded) get a clock buffer of their own (flow/eco.tcl); sign-off's limit is
+# 60 ps at TT, and these leaf-wire slews read 2 ps lower at TT than at SS.
+set eco_clock_pin_slew 55
+set eco_clock_pin_buffer BUFx8_ASAP7_75t_SL
+# The incremental route of this ECO (3,599 new cells, 7,549 nets changed)
+# stopped twice at DRT-1231 and stood at 6,362 violations in its third pass
+# after 93 minutes, so the top's ECO reroutes every net on the incremental
+# global route's guides (flow/eco.tcl, runs/top-third-eco.rst).
+set eco_full_reroute 1
