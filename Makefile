@@ -49,10 +49,11 @@ KIT_GDS := $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 
 # The final stage takes the ECO's database: the engine's second round
 # (its first round's reroute left -12.5 ps of setup and -6.1 ps of hold on
-# the extracted wires), the top's first. route takes the routed database as
-# it stands, for a pass that leaves the ECO out.
+# the extracted wires). The top takes its routed database as it stands
+# (route): its ECO (top-eco) rerouted the port nets in the engine channels
+# round the engines and missed setup by 1.38 ns (runs/top-third-eco.rst).
 ENGINE_ROUTED ?= eco2
-TOP_ROUTED ?= eco
+TOP_ROUTED ?= route
 
 # Stages of one level: $(1) is the level, $(2) its short name, $(3) the target
 # that makes the views of the levels below it, $(4) those views, $(5) their GDS,

@@ -471,14 +471,16 @@ have 472 - 90 ps (result ports) and 329 - 90 ps (``res_ready``) for the top.
 That much skew conflicts with the top's own ports: the merge and result
 registers are also the registers of the top's ``res_ready`` and
 ``res_data`` ports, which sign-off holds within 45.5 ps of the port
-registers' mean arrival, and the routed third pass read 90.7 ps. The
-routed ECO (flow/eco.tcl) therefore cuts each chain back to one buffer
-(about 20 ps) and buffers each engine's ``res_valid`` at its pin: placement
-repair had put the first repeater beside the merge, 46 to 155 um away, so
-the engine drove 23 fF of wire at 119 ps of slew and that repeater took
-110 ps (runs/top-third-eco.rst). The result group's top share is thus
-409 ps less the clock offset, as for the other groups, with about 20 ps of
-useful skew on its receiving registers.
+registers' mean arrival, and the routed third pass read 90.7 ps. A routed
+ECO (flow/eco.tcl, runs/top-third-eco.rst) cut each chain back to one
+buffer (about 20 ps) and buffered each engine's ``res_valid`` at its pin:
+placement repair had put the first repeater beside the merge, 46 to 155 um
+away, so the engine drove 23 fF of wire at 119 ps of slew and that
+repeater took 110 ps. On the edited database the result group then met
+setup by 32.6 ps. That ECO's routed database was not kept (its port nets
+in the engine channels were rerouted round the engines), so the top in the
+hand-off still carries the four buffers and misses port skew; the next
+pass makes the change at its clock tree and placement stages.
 
 Note that the clock reports of the routed levels have measured more than
 80 ps between the levels (README, Targets against measured results). Every
@@ -499,75 +501,94 @@ script-netlists SCRIPT_STAGE=final``::
    env MODE=func CORNER=SS NETLISTS=build/scripts/netlist \
      OUT=build/scripts/budget_check sta -no_splash -exit scripts/budget_check.tcl
 
-The table is filled from the ``func`` reports of the signed run, setup at
-SS and hold at FF, with the run and commit named above it. A group passes
-when both slacks are at least 0.
+The table is filled from the ``func`` reports, setup at SS and hold at FF,
+with the run and commit named above it. A group passes when both slacks are
+at least 0.
 
-.. list-table:: Engine boundary against flat timing in ``func`` (to fill from the signed run)
+The table below comes from ``make handoff`` (build/handoff/budgets, run on
+2026-12-25 with the scripts of commit 76a4ed4) on the best routed pair,
+which is not signed off as a pair: the engine of commit 16e2489 (signed
+off) and the top's third pass routed without its ECO (commit 7691fa9).
+The script's budget column is the outside delay of the engine's
+constraints (409 ps in ``func``, 273 ps for the scan ports); what the top
+may spend of it after the clock offset is in the setup table above. In the
+script's ``win_req`` input row are the credit paths. All four runs (func
+and shift, SS and FF) print PASS; in ``shift`` every group has more than
+6.4 ns of setup slack and the hold figures of ``func``, the scan rows
+aside (scan input hold 310.8 ps at SS, 194.9 ps at FF).
+
+.. list-table:: Engine boundary against flat timing in ``func``, best routed pair
    :header-rows: 1
 
    * - Group
-     - Budget left to the top
+     - Engine outside delay
      - Flat setup slack through the boundary, SS
      - Flat hold slack through the boundary, FF
      - Verdict
    * - ``win_req_*`` out
-     - 329 ps
-     - signed run
-     - signed run
-     - signed run
+     - 409 ps
+     - 106.6 ps
+     - 87.0 ps
+     - pass
    * - ``win_req_credit`` in
-     - 329 ps
-     - signed run
-     - signed run
-     - signed run
+     - 409 ps
+     - 303.7 ps
+     - 87.4 ps
+     - pass
    * - ``win_rsp_*`` in
-     - 329 ps
-     - signed run
-     - signed run
-     - signed run
+     - 409 ps
+     - 182.8 ps
+     - 1.1 ps
+     - pass
    * - ``blk_*`` in
-     - 329 ps
-     - signed run
-     - signed run
-     - signed run
+     - 409 ps
+     - 197.4 ps
+     - 49.7 ps
+     - pass
    * - ``src_*`` in
-     - 329 ps
-     - signed run
-     - signed run
-     - signed run
+     - 409 ps
+     - 68.1 ps
+     - 40.8 ps
+     - pass
    * - ``res_*`` out
-     - 329 ps
-     - signed run
-     - signed run
-     - signed run
+     - 409 ps
+     - 21.7 ps
+     - 53.9 ps
+     - pass
    * - ``res_ready`` in
-     - 329 ps
-     - signed run
-     - signed run
-     - signed run
+     - 409 ps
+     - 245.8 ps
+     - 167.9 ps
+     - pass
    * - ``rst_n`` in
-     - 329 ps
-     - signed run
-     - signed run
-     - signed run
+     - 409 ps
+     - 113.1 ps
+     - 90.9 ps
+     - pass
    * - ``scan_in`` in
-     - 193 ps
-     - signed run
-     - signed run
-     - signed run
+     - 273 ps
+     - 154.8 ps
+     - 56.0 ps
+     - pass
    * - ``scan_out`` out
-     - 193 ps
-     - signed run
-     - signed run
-     - signed run
+     - 273 ps
+     - 69.9 ps
+     - 97.7 ps
+     - pass
+
+The result group's setup slack (21.7 ps, ``u_engine2`` res_valid into the
+merge pointer) rests on the four delay buffers of useful skew, and
+``win_rsp`` hold at FF on 1.1 ps; both are the top's side. Hold inside the
+top itself fails on this pair (Flat timing, README).
 
 Not signed off
 --------------
 
-Neither level has passed ``signoff run`` yet. Every open item stands in
-``signoff/pending`` with its figure, and the hand-off views carry them as
-they are. The kinds of item open at the time of writing are below.
+``dru_engine`` is signed off: ``signoff run signoff/dru_engine.toml``
+gives SIGNOFF PASS on its third pass (commit 16e2489). ``dru_top`` has not
+passed ``signoff run``. Every open item stands in ``signoff/pending`` with
+its figure, and the hand-off views carry them as they are. The kinds of
+item open at the time of writing are below.
 
 .. list-table::
    :header-rows: 1
@@ -575,16 +596,16 @@ they are. The kinds of item open at the time of writing are below.
    * - Level
      - Open items
    * - ``dru_engine``
-     - Static IR drop, V1 spacing markers in DRC, clock pin slew at TT, slew
-       on scan SI pins, ports without a buffer
+     - none
    * - ``dru_top``
-     - Engine LEF of the first route, LVS shorts into the engines' margins,
-       static IR drop, V1 spacing markers in DRC, setup at SS, hold at every
-       corner, port register skew, clock pin slew at TT, slew, capacitance,
-       ports without a buffer, the engine level not signed off
+     - Hold at every corner, slew at the port input buffers and on scan
+       hops, port register skew on the result registers, clock pin slew at
+       TT on two leaf nets, V1 spacing markers in DRC (first pass; DRC not
+       read on the third)
    * - Both levels
      - Skew across both levels against 100 ps (clock report), and flat
-       timing of both levels with extracted parasitics
+       timing of both levels, which fails on the top's hold
 
-The flat check of the engine budgets waits for the signed run, and no
-IR-drop run has read the chip's own bump pattern yet.
+The engine budgets pass the flat check above on the best routed pair. The
+top's IR drop passes with its bump pattern as power sources (1.29% VDD on
+the third pass).

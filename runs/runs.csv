@@ -36,3 +36,6 @@ top-second-route,dru_top,final,-70.6,not recorded,-32.5,113,0 (router; 7 passes;
 top-third-trial-cts,dru_top,cts,-20.6,-473.0,met,not run,not run,not recorded,top-third-pass.rst
 top-third-cts,dru_top,cts,18.6,0,met,not run,not run,not recorded,top-third-pass.rst
 top-third-grt,dru_top,global_route,19.8,0,-25.8,0,not run,not recorded,top-third-pass.rst
+top-third-route-final,dru_top,final,24.5,0,-33.7,0,0 (router; 5 passes; 82 min),not recorded,top-third-pass.rst
+top-third-eco-incremental,dru_top,eco,not recorded,not recorded,not recorded,not run,"6,362 at the 3rd pass, stopped (2 x DRT-1231; 93 min)",not recorded,top-third-eco.rst
+top-third-eco-full-reroute,dru_top,final,-1384.3,-59993.2,-50.2,not run,0 (router; detailed route about 70 min; stage 89 min),not recorded,top-third-eco.rst

@@ -98,3 +98,7 @@ set eco_clock_pin_buffer BUFx8_ASAP7_75t_SL
 # after 93 minutes, so the top's ECO reroutes every net on the incremental
 # global route's guides (flow/eco.tcl, runs/top-third-eco.rst).
 set eco_full_reroute 1
+# That full reroute routed clean but took the engine channels' port nets
+# round the engines (src_data[41] 149.6 to 471.0 um, setup -1.38 ns at SS),
+# so the top's final stage reads the routed database, not this ECO's
+# (Makefile, TOP_ROUTED).

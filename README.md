@@ -6,14 +6,16 @@ against an inter-view window and a temporal window, with the HEVC 8-tap luma fil
 and a lambda-weighted vector cost. Four hardened refinement engines (`dru_engine`) sit around twelve
 window SRAM banks and their crossbar in `dru_top`, in ASAP7 at 1.1 GHz (909 ps).
 
-![Routed top level, second pass: four engines in the corners, twelve window banks in the spine](runs/dru_top_second_pass.png)
+![Routed top level, third pass: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_third_pass.png)
 
 The design is **not signed off** as a whole. **`dru_engine` is signed off**: its third pass, rebuilt from a
 clean build folder, routed clean and repaired in two routed ECO rounds, gives SIGNOFF PASS in a full
 `signoff run` (runs/engine-third-pass.rst, commit 16e2489). The top's third pass (engine channels kept clear, useful skew at the
-result merge) routed clean with setup met; its routed hold ECO did not converge in time and was stopped, so
-the top misses hold by up to 33.7 ps at FF, slew on 288 pins and the 100 ps skew limit. RTL is frozen at
-commit b7136c9.
+result merge) routed clean with setup met and is the best routed top. Three routed ECO tries on it
+(runs/top-third-pass.rst, runs/top-third-eco.rst) did not give a better database: the last routed clean and
+cut hold at FF from 2.26 to 0.14 ns in all, but rerouted the port nets in the engine channels round the
+engines (setup -1.38 ns), so it was not kept. The top misses hold by up to 33.7 ps at FF, slew on 288 pins,
+port skew, clock pin slew and the 100 ps skew limit. RTL is frozen at commit b7136c9.
 
 ## Documents
 
@@ -40,12 +42,14 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Mutants caught, engine | 85% of 30, 70% of 20 in control | 96.7%, 80% in control | build/signoff/dru_engine, runs/first-full-pass.rst, dde043b |
 | Engine cells at synthesis | planned 28,000 in the requirements, about 63,000 in doc/plan.rst (locked 56,000, at most 1.5 times) | 63,173, 13,535 flops | build/signoff/dru_engine size, runs/signoff.csv, 16e2489 |
 | Top cells at synthesis, engines apart | planned 17,000 (locked 34,000) | 21,554, 6,417 flops | `signoff run signoff/dru_top.toml` size, runs/signoff.csv, 650b0b2 |
-| SLVT share per level | at most 35% | engine 2.8%, top 2.5% (placed) | `make level-report`, runs/first-full-pass.rst, c3e175b |
+| SLVT share per level | at most 35% | engine 2.7% of 63,870 cells, top 2.6% of 25,124 (third-pass placements); level report passes | `make level-report`, 76a4ed4 |
+| Four-state reset check (RTL) | readies low in reset, known after | passes: 16 reset cycles, readies low in reset, known for 200 cycles after | `make fourstate`, 76a4ed4 |
 | Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine**: 28 checks passed (drc, lvs, ir, slack, clocks, electrical, gatesim, equiv, mutants and the rest); not applicable: frozen, antenna, rebuilt, levels, faults, record | `signoff run signoff/dru_engine.toml -j 5 --record`, build/signoff/dru_engine, runs/engine-third-pass.rst, 16e2489 |
 | Engine routed setup and hold, every mode and corner | clean | setup +27.3 ps at SS, hold +11.9 ps at FF; sign-off slack 36 of 36 items | same run, 16e2489 |
 | Engine detailed route | no violation | 0 after 6 passes (82 min, 8 threads), 504,979 um; both ECO rounds 0 | runs/engine-third-pass.rst, 16e2489 |
 | Engine power at 1.1 GHz, workload | recorded | 62.9 mW | runs/signoff.csv, 16e2489 |
 | Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,721 um2 | runs/signoff.csv, 16e2489 |
+| Top routed ECO | setup kept, hold and slew repaired, routed clean | not met: incremental route stopped twice at DRT-1231 and stood at 6,362 violations; full reroute routed clean, hold -17.0 ps SS / -50.2 ps FF (0.14 ns in all at FF), but setup -1.38 ns at SS on channel port nets rerouted round the engines; not kept | `make top-eco -o top-route`, `make top-final`, runs/top-third-eco.rst, 76a4ed4 |
 | Top routed setup and hold, every mode and corner | clean | third pass, routed without its ECO: setup met at every corner (sign-off's pending setup row had nothing under it; flow +24.5 ps at SS on u_engine2 res_valid into the merge, second pass -70.6 ps); hold -29.3 ps at SS (33 endpoints), -30.0 ps at TT, -33.7 ps at FF (258 endpoints) | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,ir,lvs,...`, build/signoff/dru_top_route, 7691fa9; runs/top-third-pass.rst |
 | Top detailed route, global route | no violation, no overflow | global route overflow 0 (113 in the second pass); detailed route 0 violations after 5 passes (82 min, 10 threads), 972,194 um | runs/top-third-pass.rst, 3fe56ce |
 | Top LVS, grid, placement, power | clean, recorded | lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 pass (third pass) | build/signoff/dru_top_route, 7691fa9 |
@@ -54,6 +58,8 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Top static IR drop | at most 2.0% | third pass: 9.02 mV VDD (1.29% of 0.7 V), 6.79 mV VSS (0.97%), passes (first pass 6.69%) | build/signoff/dru_top_route ir, 7691fa9 |
 | Top DRC | clean | not read on the third pass; first pass 54 V1.S.3 markers (signoff/pending) | build/signoff/dru_top, 650b0b2 |
 | Window read, request port register to input register (third pass) | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths, worst stage slack 107.2 ps at SS | `make window-read-report SCRIPT_STAGE=final`, runs/reports/window_read_third_pass.txt, 3e7fbfc |
+| Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: res out setup +21.7 ps at SS, win_rsp hold +1.1 ps at FF (doc/integration.rst, Check against flat timing) | `make handoff` on the engine of 16e2489 and the top of 7691fa9, scripts 76a4ed4, build/handoff/budgets |
+| Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the best routed pair (engine signed off, top not) | `make handoff`, build/handoff, 76a4ed4 |
 | Flat timing of both routed levels | clean | engine second ECO round with the third-pass top, no ECO: func SS setup +15.9 ps, hold -29.3 ps; func FF hold -33.7 ps; shift SS hold -2.7 ps, shift FF hold -26.8 ps; worst boundary hold +9.2 ps (into u_engine1) | `make flat-timing SCRIPT_STAGE=final`, build/scripts/flat_timing, 7691fa9 |
 | Clock insertion, skew across both levels | at most 600 ps, within 100 ps | third pass SS 374.1 to 564.0 ps, skew 189.9 ps; FF 259.2 to 398.5 ps, skew 139.3 ps (second pass 122 ps, first 157.8 ps) | `make clock-report SCRIPT_STAGE=final`, runs/top-third-pass.rst, 7691fa9 |
 | Window read, request port register to input register | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths of the routed top, worst stage slack 146.9 ps at SS | `make window-read-report SCRIPT_STAGE=final`, runs/first-full-pass.rst, dc7fe28 |
@@ -86,19 +92,25 @@ routed clean but ended at -70.6 ps setup and -32.5 ps hold. Trials of this pass 
 clock balance had delayed all four engines, the src port registers had spread along the west channel to the
 tree's latest leaves, and the result merge's pick logic needs more than the result group's share. The third
 pass keeps the channels clear for the global placer, balances only on the placement estimate, and delays the
-registers that res_valid reaches by four buffers. Setup is now met at every corner; the routed hold ECO
-(1,593 buffers, 3,588 nets) did not converge and was stopped.
+registers that res_valid reaches by four buffers. Setup is now met at every corner. The routed ECO was
+tried three times on this database (runs/top-third-eco.rst): twice its incremental route did not converge,
+and the third, which rerouted everything, met hold nearly everywhere but took the channels' port nets round
+the engines; the final stage reads the routed database (`TOP_ROUTED ?= route`).
 
 Open:
 
 - Every row of signoff/pending, all of them the top's: hold, slew, port skew and clock pin slew (third
-  pass) and DRC (first pass, not read on the third). The top's IR drop now passes (1.29% VDD). The useful
-  skew on the result port registers breaks sign-off's port skew rule (90.7 ps against 45.5): the next
-  pass keeps the port registers on time and meets the result group otherwise.
+  pass) and DRC (first pass, not read on the third). The top's IR drop passes (1.29% VDD). The ECO tries
+  found the causes (runs/top-third-eco.rst): the useful skew delays port registers (the merge registers
+  take res_ready from its port), res_valid reached its first repeater over up to 155 um of bare wire, two
+  decoder leaf wires give the clock pin slew, and the port inputs cross the engine channels with their
+  wire driven from the port, which gives the slew misses at the input buffers and the channels no room
+  for the repair. The next pass makes those changes at placement and the clock tree, where the ECO
+  could not.
 - Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the third pass reads
   189.9 ps at SS, its useful skew at the result merge included.
-- Flat timing fails on the top's hold; four-state and level report not rerun on the third pass's routed
-  pair (scan shift and window read pass on it); the hand-off set and release 1.0.
+- Flat timing fails on the top's hold (scan shift, window read, four-state, level report and the port
+  budget check pass); release 1.0.
 - The engine is about twice the requirements' planned size at every POSITIONS value (runs/positions.rst);
   doc/plan.rst gives the corrected plan of about 63,000 cells.
 - Four top mutants survive; each is equivalent under the interface (runs/top-mutants.rst), and the score
