@@ -86,7 +86,7 @@ $(2)-place: $(2)-global-place
 	  env LEVEL=$(1) $$(OPENROAD) flow/place.tcl
 
 $(2)-cts: $(2)-place
-	@$$(STAGE) $(1) cts build/$(1)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/timing_report.tcl flow/checks.tcl \
+	@$$(STAGE) $(1) cts build/$(1)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/block_outputs.tcl flow/timing_report.tcl flow/checks.tcl \
 	  $$(wildcard flow/$(1).clock_sinks.tcl flow/$(1).clock.tcl) \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/cts.tcl
@@ -103,13 +103,13 @@ $(2)-route: $(2)-global-route
 	  env LEVEL=$(1) $$(OPENROAD) flow/route.tcl
 
 $(2)-eco: $(2)-route
-	@$$(STAGE) $(1) eco build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/timing_report.tcl \
+	@$$(STAGE) $(1) eco build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/timing_report.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=route $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) $$(OPENROAD) flow/eco.tcl'
 
 # A second ECO round on the first round's database, with its own extraction.
 $(2)-eco2: $(2)-eco
-	@$$(STAGE) $(1) eco2 build/$(1)/eco.odb flow/extract.tcl flow/eco.tcl flow/timing_report.tcl \
+	@$$(STAGE) $(1) eco2 build/$(1)/eco.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/timing_report.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=eco $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco ECO_NAME=eco2 $$(OPENROAD) flow/eco.tcl'
 

@@ -212,9 +212,25 @@ detailed_placement
 # saw: on the routed engine 30 of them broke the flops' slew limit
 # (runs/first-full-pass.rst), so the design is repaired again here.
 estimate_parasitics -placement
+# Levels that set block_output_reach buffer the outputs of their hardened
+# blocks whose loads lie far and whose setup is short (flow/block_outputs.tcl).
+if {[info exists block_output_reach]} {
+  source flow/block_outputs.tcl
+  puts "block outputs buffered at the pin: [buffer_block_outputs $block_output_reach $block_output_slack $block_output_buffer cts]"
+  estimate_parasitics -placement
+}
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+# Levels that name hold_cells free those delay cells for hold repair alone
+# (the platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67
+# with them).
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+if {[info exists hold_cells]} {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

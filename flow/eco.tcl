@@ -296,68 +296,10 @@ if {$eco_buffer_repair} {
     puts "eco: $chains clock_late chains cut back to $eco_clock_late_buffers buffers, $removed buffers removed"
   }
 
-  # block outputs
-  # The top's placement repair buffered each engine's res_valid next to the
-  # result merge, so the engine's own output drove 46 to 155 um of wire
-  # (23 fF, 119 ps of slew at SS) and the first buffer took 110 ps
-  # (runs/top-third-pass.rst). Levels that set eco_block_output_reach give
-  # every output of a hardened block whose nearest load lies farther than
-  # that (in um) a buffer just outside the block's edge, which takes over all
-  # of the net's loads.
+  # block outputs (flow/block_outputs.tcl)
   if {[info exists eco_block_output_reach]} {
-    set dbu [$block getDbUnitsPerMicron]
-    set output_master [[ord::get_db] findMaster $eco_block_output_buffer]
-    set output_buffers 0
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        set loads {}
-        set nearest inf
-        foreach load [$net getITerms] {
-          if {$load ne $iterm} {
-            lassign [$load getAvgXY] found load_x load_y
-            set nearest [expr {min($nearest, abs($load_x - $x) + abs($load_y - $y))}]
-            lappend loads $load
-          }
-        }
-        if {![llength $loads] || [llength [$net getBTerms]] || $nearest <= $eco_block_output_reach * $dbu} {
-          continue
-        }
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[get_property $pin slack_max] > $eco_block_output_slack} {
-          continue
-        }
-        set step [expr {2 * $dbu}]
-        if {$x >= [$box xMax] - $step} {
-          set x [expr {[$box xMax] + $step}]
-        } elseif {$x <= [$box xMin] + $step} {
-          set x [expr {[$box xMin] - $step - [$output_master getWidth]}]
-        } elseif {$y >= [$box yMax] - $step} {
-          set y [expr {[$box yMax] + $step}]
-        } else {
-          set y [expr {[$box yMin] - $step - [$output_master getHeight]}]
-        }
-        incr output_buffers
-        set buffer [odb::dbInst_create $block $output_master ${eco_name}_output_buffer_$output_buffers]
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block ${eco_name}_output_net_$output_buffers]
-        foreach load $loads {
-          $load disconnect
-          $load connect $output
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-      }
-    }
+    source flow/block_outputs.tcl
+    set output_buffers [buffer_block_outputs $eco_block_output_reach $eco_block_output_slack $eco_block_output_buffer $eco_name]
     puts "eco: $output_buffers block outputs with a load farther than $eco_block_output_reach um and setup slack within $eco_block_output_slack ps, a buffer at each"
   }
 

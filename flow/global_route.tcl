@@ -47,7 +47,10 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 # (runs/first-full-pass.rst). Each repeater reroutes its nets here.
 if {$grt_repair} {
   estimate_parasitics -global_routing
-  repair_design
+  # grt_slew_margin (percent) makes repair aim below the slew limit: the
+  # top's port input nets read up to 427 ps at SS on the routed wires where
+  # the global route's estimate had them under 320 (runs/top-third-eco.rst).
+  repair_design {*}[expr {[info exists grt_slew_margin] ? [list -slew_margin $grt_slew_margin] : {}}]
   global_route -start_incremental -allow_congestion
   detailed_placement
   global_route -end_incremental -allow_congestion

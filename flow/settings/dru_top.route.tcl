@@ -23,7 +23,18 @@ set clock_balance_skip_masters {dru_engine}
 # Registers whose clock is delayed on purpose after the match, and by how
 # many delay buffers (flow/dru_top.clock.tcl, useful skew at the result merge)
 set clock_late_sinks {u_result_merge.*/CLK res_*/CLK engine_res_ready*/CLK readback_ready*/CLK}
-set clock_late_buffers 4
+# Four buffers (about 90 ps) in the third pass; the merge and result
+# registers are port registers (res_ready, res_data), and four put them
+# 90.7 ps from the port registers' mean against sign-off's 45.5. One buffer,
+# with res_valid buffered at the engine pin, met setup on the routed third
+# pass's edited database (+32.6 ps, runs/top-third-eco.rst).
+set clock_late_buffers 1
+# Engine outputs whose nearest load lies over 30 um away and whose setup
+# slack is within 30 ps get a buffer at the pin after the tree
+# (flow/block_outputs.tcl).
+set block_output_reach 30
+set block_output_slack 30
+set block_output_buffer BUFx12f_ASAP7_75t_SL
 
 # tie cells, one for each load (flow/cts.tcl), placed within this many um
 set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
@@ -31,11 +42,19 @@ set tie_separation 0
 
 # timing repair
 set cts_setup_margin 20
-set hold_margin 10
+# Hold at FF went from met with 10 ps of margin after the tree to -25.8 ps
+# on the third pass's global route and -33.7 ps on its routed wires, and no
+# hold repair runs at the top after the tree, so the tree stage repairs
+# with 35 ps, the hold buffers HB1xp67 to HB4xp67 freed for it.
+set hold_margin 35
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # global route
 # Repair on the global route's parasitics (flow/global_route.tcl).
 set grt_repair 1
+# Slew repair on the global route aims 20% below the limit (port input nets
+# read 427 ps at SS on the third pass's routed wires).
+set grt_slew_margin 20
 # Hold repair on the global route's parasitics ran past 50 minutes at its
 # first iteration at the top (801 endpoints, worst -30.4 ps at FF), so the
 # top repairs hold after the clock tree and in the routed ECO only.
