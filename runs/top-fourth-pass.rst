@@ -1,0 +1,53 @@
+Fourth pass of the top: from the third pass's placement
+=======================================================
+
+The third pass's routed ECO tries (runs/top-third-eco.rst) showed that the
+top's hold and slew cannot be repaired on its routed database without
+crowding the engine channels, and that the useful skew breaks port skew.
+This pass starts again from the third pass's placement database
+(``make top-global-route -o top-place``, then ``make top-final
+-o top-global-route -o abstract``, ``CPUS=0-13 THREADS=14``, commit
+8c6b0b5 for the flow as run) with four changes:
+
+- one useful-skew buffer on the merge, result port, engine-ready and
+  readback-ready registers, not four (``clock_late_buffers``);
+- after the tree, every engine output whose nearest load lies over 30 um
+  away and whose setup slack is within 30 ps gets a BUFx12f at the pin
+  (flow/block_outputs.tcl, shared with the ECO);
+- hold repair after the tree with 35 ps of margin (10 before), with the
+  hold cells HB1xp67 to HB4xp67 freed for it alone;
+- slew repair on the global route aims 20% below the limit.
+
+Clock tree stage (568 s)
+------------------------
+
+::
+
+    clock balance after 2 delay buffers: engine registers 472.8, top registers 478.5
+    engine clock pins at SS: 199.0 to 199.5, their registers 444.1 to 501.5
+    useful skew: 95 clock pins on 21 leaf nets, 1 buffers each, mean arrival 471.7 to 496.3 ps
+    block outputs buffered at the pin: 10
+    [INFO RSZ-0046] Found 7984 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+On the placement estimate: setup -9.4 ps at SS (``u_engine3`` res_valid
+into ``u_result_merge.pointer[3]``, 5 endpoints, 28.9 ps in all), hold met
+at SS and FF (worst +32.3 ps against the 35 ps margin); 35,390 standard
+cells, 14,922 of them buffers (the third pass's routed top: 31,667 and
+11,199).
+
+Global route (527 s)
+--------------------
+
+Overflow 0 on every layer, 1,043,921 um. After its repair (448 slew
+violations, 262 buffers; 34 setup endpoints), on the global route's
+parasitics::
+
+    SS setup wns     0.0 tns       0.0     (worst +18.6 ps, u_engine2 res_valid to u_result_merge.pointer[0])
+    SS hold  wns     0.0 tns       0.0
+    FF setup wns     0.0 tns       0.0
+    FF hold  wns    -0.4 tns      -0.4
+
+The third pass read +19.8 ps and -25.8 ps at the same point, so the change
+of hold margin carried through to the global route; the detailed route was
+started on it.
