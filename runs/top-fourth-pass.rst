@@ -7,7 +7,7 @@ crowding the engine channels, and that the useful skew breaks port skew.
 This pass starts again from the third pass's placement database
 (``make top-global-route -o top-place``, then ``make top-final
 -o top-global-route -o abstract``, ``CPUS=0-13 THREADS=14``, commit
-8c6b0b5 for the flow as run) with four changes:
+bd0f49f for the flow as run) with four changes:
 
 - one useful-skew buffer on the merge, result port, engine-ready and
   readback-ready registers, not four (``clock_late_buffers``);
