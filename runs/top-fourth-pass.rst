@@ -51,3 +51,22 @@ parasitics::
 The third pass read +19.8 ps and -25.8 ps at the same point, so the change
 of hold margin carried through to the global route; the detailed route was
 started on it.
+
+Detailed route (3,797 s) and final
+----------------------------------
+
+Violations after each pass: 13,139, 2,187, 1,756, 68, 5, 5, 0; 982,591 um
+of wire (third pass 972,194 um). The final stage's own timing on the
+extracted wires (build/dru_top/final_report.txt)::
+
+    SS setup wns     0.0 tns       0.0     (worst +11.9 ps, u_engine2/res_data[35] to res_data[35])
+    SS hold  wns     0.0 tns       0.0     (worst +3.6 ps, scan_in[0] to bank_read_data[688] SI)
+    FF setup wns     0.0 tns       0.0
+    FF hold  wns    -8.9 tns     -14.3     (u_packet_decoder.readers[155] to issue_pairs[5] SI,
+                                            scan_in[0] to bank_read_data[688] SI -5.0,
+                                            a bank write-data pin -0.4)
+
+against -29.3 ps at SS and -33.7 ps (2.26 ns in all) at FF on the third
+pass, with 35,651 standard cells (15,183 buffers). The tree reads 375.3 to
+518.8 ps at SS (143.6 ps of skew in the flow's own report, engine pins
+included as sinks).
