@@ -68,5 +68,5 @@ extracted wires (build/dru_top/final_report.txt)::
 
 against -29.3 ps at SS and -33.7 ps (2.26 ns in all) at FF on the third
 pass, with 35,651 standard cells (15,183 buffers). The tree reads 375.3 to
-518.8 ps at SS (143.6 ps of skew in the flow's own report, engine pins
-included as sinks).
+518.8 ps at SS in the flow's own report_clock_latency (143.6 ps between its
+earliest and latest register).
