@@ -6,16 +6,18 @@ against an inter-view window and a temporal window, with the HEVC 8-tap luma fil
 and a lambda-weighted vector cost. Four hardened refinement engines (`dru_engine`) sit around twelve
 window SRAM banks and their crossbar in `dru_top`, in ASAP7 at 1.1 GHz (909 ps).
 
-![Routed top level, third pass: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_third_pass.png)
+![Routed top level, fourth pass: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_fourth_pass.png)
 
 The design is **not signed off** as a whole. **`dru_engine` is signed off**: its third pass, rebuilt from a
 clean build folder, routed clean and repaired in two routed ECO rounds, gives SIGNOFF PASS in a full
 `signoff run` (runs/engine-third-pass.rst, commit 16e2489). The top's third pass (engine channels kept clear, useful skew at the
-result merge) routed clean with setup met and is the best routed top. Three routed ECO tries on it
-(runs/top-third-pass.rst, runs/top-third-eco.rst) did not give a better database: the last routed clean and
-cut hold at FF from 2.26 to 0.14 ns in all, but rerouted the port nets in the engine channels round the
-engines (setup -1.38 ns), so it was not kept. The top misses hold by up to 33.7 ps at FF, slew on 288 pins,
-port skew, clock pin slew and the 100 ps skew limit. RTL is frozen at commit b7136c9.
+result merge) routed clean with setup met. Three routed ECO tries on it (runs/top-third-eco.rst) did not
+give a better database, but found the causes, and the fourth pass (runs/top-fourth-pass.rst, flow of
+bd0f49f), restarted from the third pass's placement with one useful-skew buffer, res_valid buffered at the
+engine pins and hold repaired after the tree with 35 ps of margin, routed clean with setup met and hold
+missed by 8.9 ps at FF on 3 endpoints (third pass: 33.7 ps on 258). It is the best routed top; sign-off
+has not yet read all of it. The 100 ps skew limit across both levels is still missed (154.3 ps at SS).
+RTL is frozen at commit b7136c9.
 
 ## Documents
 
@@ -51,7 +53,8 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,721 um2 | runs/signoff.csv, 16e2489 |
 | Top routed ECO | setup kept, hold and slew repaired, routed clean | not met: incremental route stopped twice at DRT-1231 and stood at 6,362 violations; full reroute routed clean, hold -17.0 ps SS / -50.2 ps FF (0.14 ns in all at FF), but setup -1.38 ns at SS on channel port nets rerouted round the engines; not kept | `make top-eco -o top-route`, `make top-final`, runs/top-third-eco.rst, 76a4ed4 |
 | Top routed setup and hold, every mode and corner | clean | third pass, routed without its ECO: setup met at every corner (sign-off's pending setup row had nothing under it; flow +24.5 ps at SS on u_engine2 res_valid into the merge, second pass -70.6 ps); hold -29.3 ps at SS (33 endpoints), -30.0 ps at TT, -33.7 ps at FF (258 endpoints) | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,ir,lvs,...`, build/signoff/dru_top_route, 7691fa9; runs/top-third-pass.rst |
-| Top detailed route, global route | no violation, no overflow | global route overflow 0 (113 in the second pass); detailed route 0 violations after 5 passes (82 min, 10 threads), 972,194 um | runs/top-third-pass.rst, 3fe56ce |
+| Top detailed route, global route | no violation, no overflow | fourth pass: global route overflow 0; detailed route 0 violations after 7 passes (63 min, 14 threads), 982,591 um (third pass 0 after 5, 972,194 um) | runs/top-fourth-pass.rst, bd0f49f |
+| Top routed timing, flow's own report (fourth pass) | clean | setup met at SS (+11.9 ps) and FF; hold met at SS (+3.6 ps), -8.9 ps at FF (3 endpoints, 14.3 ps in all) | build/dru_top/final_report.txt, runs/top-fourth-pass.rst, bd0f49f |
 | Top LVS, grid, placement, power | clean, recorded | lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 pass (third pass) | build/signoff/dru_top_route, 7691fa9 |
 | Top electrical | clean | 288 slew misses at SS (worst 502 ps), 9 at TT, 1 at FF; capacitance and port buffers now pass | build/signoff/dru_top_route electrical, 7691fa9 |
 | Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | third pass: port skew 90.7 ps at SS on the result port registers that the useful skew delays (75 of 841), clock pin slew 78.9 ps at TT on 19 pins | build/signoff/dru_top_route clocks, 7691fa9 |
@@ -60,8 +63,8 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Window read, request port register to input register (third pass) | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths, worst stage slack 107.2 ps at SS | `make window-read-report SCRIPT_STAGE=final`, runs/reports/window_read_third_pass.txt, 3e7fbfc |
 | Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: res out setup +21.7 ps at SS, win_rsp hold +1.1 ps at FF (doc/integration.rst, Check against flat timing) | `make handoff` on the engine of 16e2489 and the top of 7691fa9, scripts 76a4ed4, build/handoff/budgets |
 | Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the best routed pair (engine signed off, top not) | `make handoff`, build/handoff, 76a4ed4 |
-| Flat timing of both routed levels | clean | engine second ECO round with the third-pass top, no ECO: func SS setup +15.9 ps, hold -29.3 ps; func FF hold -33.7 ps; shift SS hold -2.7 ps, shift FF hold -26.8 ps; worst boundary hold +9.2 ps (into u_engine1) | `make flat-timing SCRIPT_STAGE=final`, build/scripts/flat_timing, 7691fa9 |
-| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | third pass SS 374.1 to 564.0 ps, skew 189.9 ps; FF 259.2 to 398.5 ps, skew 139.3 ps (second pass 122 ps, first 157.8 ps) | `make clock-report SCRIPT_STAGE=final`, runs/top-third-pass.rst, 7691fa9 |
+| Flat timing of both routed levels | clean | fourth-pass top with the signed-off engine: func SS setup +5.6 ps, hold +25.6 ps (pass); func FF hold -8.9 ps (9.3 ps in all, fail); shift SS pass (hold +23.1 ps); shift FF hold -0.4 ps (fail); worst boundary hold +9.0 ps at FF (into u_engine0). Third pass: hold -33.7 ps at FF | `make flat-timing SCRIPT_STAGE=final`, build/scripts/flat_timing, 3842734 (flow bd0f49f) |
+| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | fourth pass SS 375.3 to 529.5 ps, skew 154.3 ps; FF 260.6 to 393.5 ps, skew 133.0 ps (third 189.9 ps, second 122 ps, first 157.8 ps): missed | `make clock-report SCRIPT_STAGE=final`, 3842734 (flow bd0f49f) |
 | Window read, request port register to input register | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths of the routed top, worst stage slack 146.9 ps at SS | `make window-read-report SCRIPT_STAGE=final`, runs/first-full-pass.rst, dc7fe28 |
 | Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern), engine second ECO round with the third-pass top | `make scan-sim SCRIPT_STAGE=final`, 03dafb9 |
 | Engine outline | die at most 24,500 um2 | die 137.862 x 177.660 um (24,493 um2), core 133.5 x 173.3 um at 54.0% start utilization | runs/signoff.csv, fc563c7 |
