@@ -478,9 +478,11 @@ placement repair had put the first repeater beside the merge, 46 to 155 um
 away, so the engine drove 23 fF of wire at 119 ps of slew and that
 repeater took 110 ps. On the edited database the result group then met
 setup by 32.6 ps. That ECO's routed database was not kept (its port nets
-in the engine channels were rerouted round the engines), so the top in the
-hand-off still carries the four buffers and misses port skew; the next
-pass makes the change at its clock tree and placement stages.
+in the engine channels were rerouted round the engines). The fourth pass
+(runs/top-fourth-pass.rst) makes both changes at its clock tree stage: one
+delay buffer, and each engine output whose load lies over 30 um away and
+whose setup is short buffered at the pin (10 outputs). The hand-off set
+in build/handoff was made from the third pass.
 
 Note that the clock reports of the routed levels have measured more than
 80 ps between the levels (README, Targets against measured results). Every
@@ -505,19 +507,22 @@ The table is filled from the ``func`` reports, setup at SS and hold at FF,
 with the run and commit named above it. A group passes when both slacks are
 at least 0.
 
-The table below comes from ``make handoff`` (build/handoff/budgets, run on
-2026-12-25 with the scripts of commit 76a4ed4) on the best routed pair,
-which is not signed off as a pair: the engine of commit 16e2489 (signed
-off) and the top's third pass routed without its ECO (commit 7691fa9).
-The script's budget column is the outside delay of the engine's
-constraints (409 ps in ``func``, 273 ps for the scan ports); what the top
-may spend of it after the clock offset is in the setup table above. In the
-script's ``win_req`` input row are the credit paths. All four runs (func
-and shift, SS and FF) print PASS; in ``shift`` every group has more than
-6.4 ns of setup slack and the hold figures of ``func``, the scan rows
-aside (scan input hold 310.8 ps at SS, 194.9 ps at FF).
+The table below comes from ``scripts/budget_check.tcl``, run for func and
+shift at SS and FF as ``make handoff`` runs it, on the netlists and
+extraction of ``make script-netlists SCRIPT_STAGE=final`` (2026-12-25,
+commit 3842734): the engine of commit 16e2489 (signed off) and the top's
+fourth pass (runs/top-fourth-pass.rst, flow of commit bd0f49f), which is not
+signed off. The script's budget column is the outside delay of the
+engine's constraints (409 ps in ``func``, 273 ps for the scan ports); what
+the top may spend of it after the clock offset is in the setup table
+above. In the script's ``win_req`` input row are the credit paths. All four
+runs print PASS; in ``shift`` every group has more than 6.4 ns of setup
+slack and the hold figures of ``func``, the scan rows aside (scan input
+hold 295.5 ps at SS, 192.7 ps at FF). The same check passed on the third
+pass's routed top (``make handoff``, build/handoff/budgets, with the result
+group at +21.7 ps and ``win_rsp`` hold at +1.1 ps).
 
-.. list-table:: Engine boundary against flat timing in ``func``, best routed pair
+.. list-table:: Engine boundary against flat timing in ``func``, engine of 16e2489 with the fourth-pass top
    :header-rows: 1
 
    * - Group
@@ -527,59 +532,59 @@ aside (scan input hold 310.8 ps at SS, 194.9 ps at FF).
      - Verdict
    * - ``win_req_*`` out
      - 409 ps
-     - 106.6 ps
-     - 87.0 ps
+     - 125.7 ps
+     - 83.2 ps
      - pass
    * - ``win_req_credit`` in
      - 409 ps
-     - 303.7 ps
-     - 87.4 ps
+     - 310.8 ps
+     - 100.4 ps
      - pass
    * - ``win_rsp_*`` in
      - 409 ps
-     - 182.8 ps
-     - 1.1 ps
+     - 218.9 ps
+     - 9.0 ps
      - pass
    * - ``blk_*`` in
      - 409 ps
-     - 197.4 ps
-     - 49.7 ps
+     - 196.0 ps
+     - 42.3 ps
      - pass
    * - ``src_*`` in
      - 409 ps
-     - 68.1 ps
-     - 40.8 ps
+     - 40.3 ps
+     - 49.1 ps
      - pass
    * - ``res_*`` out
      - 409 ps
-     - 21.7 ps
-     - 53.9 ps
+     - 11.8 ps
+     - 93.6 ps
      - pass
    * - ``res_ready`` in
      - 409 ps
-     - 245.8 ps
-     - 167.9 ps
+     - 308.4 ps
+     - 138.3 ps
      - pass
    * - ``rst_n`` in
      - 409 ps
-     - 113.1 ps
-     - 90.9 ps
+     - 183.7 ps
+     - 77.3 ps
      - pass
    * - ``scan_in`` in
      - 273 ps
-     - 154.8 ps
-     - 56.0 ps
+     - 138.7 ps
+     - 65.5 ps
      - pass
    * - ``scan_out`` out
      - 273 ps
-     - 69.9 ps
-     - 97.7 ps
+     - 51.0 ps
+     - 84.9 ps
      - pass
 
-The result group's setup slack (21.7 ps, ``u_engine2`` res_valid into the
-merge pointer) rests on the four delay buffers of useful skew, and
-``win_rsp`` hold at FF on 1.1 ps; both are the top's side. Hold inside the
-top itself fails on this pair (Flat timing, README).
+The result group's setup slack (11.8 ps, ``u_engine2`` res_data[35] into
+the result port register) and ``win_rsp`` hold at FF (9.0 ps) are the
+least margins; both are on the top's side. Hold inside the top itself
+misses by 8.9 ps at FF on this pair (README, flat timing).
 
 Not signed off
 --------------
