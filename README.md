@@ -54,9 +54,12 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Top routed ECO | setup kept, hold and slew repaired, routed clean | not met: incremental route stopped twice at DRT-1231 and stood at 6,362 violations; full reroute routed clean, hold -17.0 ps SS / -50.2 ps FF (0.14 ns in all at FF), but setup -1.38 ns at SS on channel port nets rerouted round the engines; not kept | `make top-eco -o top-route`, `make top-final`, runs/top-third-eco.rst, 76a4ed4 |
 | Top routed setup and hold, every mode and corner | clean | third pass, routed without its ECO: setup met at every corner (sign-off's pending setup row had nothing under it; flow +24.5 ps at SS on u_engine2 res_valid into the merge, second pass -70.6 ps); hold -29.3 ps at SS (33 endpoints), -30.0 ps at TT, -33.7 ps at FF (258 endpoints) | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,ir,lvs,...`, build/signoff/dru_top_route, 7691fa9; runs/top-third-pass.rst |
 | Top detailed route, global route | no violation, no overflow | fourth pass: global route overflow 0; detailed route 0 violations after 7 passes (63 min, 14 threads), 982,591 um (third pass 0 after 5, 972,194 um) | runs/top-fourth-pass.rst, bd0f49f |
+| Top sign-off slack, fourth pass | clean | setup passes in every mode and corner, hold passes at SS and TT; hold -8.9 ps at FF in func and shift (3 of 16,648 endpoints, 11.1 ps in all); 40 of 42 items | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,lvs,placement,parasitics,corners,macros,levels,routing,goals -j 8`, build/signoff/dru_top_fourth, 3842734 |
+| Top LVS, placement, parasitics, corners, fourth pass | clean | lvs 7 of 7, placement 4 of 4, parasitics 3 of 3, corners 11 of 11 pass | same run, 3842734 |
+| Top electrical, fourth pass | clean | 164 slew misses at SS (worst 421.5 ps), 1 at TT (321.6 ps), none at FF; capacitance and port buffers pass (9 of 13 items) | same run, 3842734 |
 | Top routed timing, flow's own report (fourth pass) | clean | setup met at SS (+11.9 ps) and FF; hold met at SS (+3.6 ps), -8.9 ps at FF (3 endpoints, 14.3 ps in all) | build/dru_top/final_report.txt, runs/top-fourth-pass.rst, bd0f49f |
 | Top LVS, grid, placement, power | clean, recorded | lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 pass (third pass) | build/signoff/dru_top_route, 7691fa9 |
-| Top electrical | clean | 288 slew misses at SS (worst 502 ps), 9 at TT, 1 at FF; capacitance and port buffers now pass | build/signoff/dru_top_route electrical, 7691fa9 |
+| Top electrical, third pass | clean | 288 slew misses at SS (worst 502 ps), 9 at TT, 1 at FF; capacitance and port buffers now pass | build/signoff/dru_top_route electrical, 7691fa9 |
 | Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | third pass: port skew 90.7 ps at SS on the result port registers that the useful skew delays (75 of 841), clock pin slew 78.9 ps at TT on 19 pins | build/signoff/dru_top_route clocks, 7691fa9 |
 | Top static IR drop | at most 2.0% | third pass: 9.02 mV VDD (1.29% of 0.7 V), 6.79 mV VSS (0.97%), passes (first pass 6.69%) | build/signoff/dru_top_route ir, 7691fa9 |
 | Top DRC | clean | not read on the third pass; first pass 54 V1.S.3 markers (signoff/pending) | build/signoff/dru_top, 650b0b2 |
