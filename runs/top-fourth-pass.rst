@@ -70,3 +70,38 @@ against -29.3 ps at SS and -33.7 ps (2.26 ns in all) at FF on the third
 pass, with 35,651 standard cells (15,183 buffers). The tree reads 375.3 to
 518.8 ps at SS in the flow's own report_clock_latency (143.6 ps between its
 earliest and latest register).
+
+Sign-off and the project's scripts
+----------------------------------
+
+``signoff run signoff/dru_top.toml --only slack,clocks,electrical,lvs,placement,parasitics,corners,macros,levels,routing,goals -j 8``
+(build/signoff/dru_top_fourth, commit 3842734), as far as it had reported
+when this record was written::
+
+    PASS  placement    4 of 4 items passed, 1442 s
+    PASS  lvs          7 of 7 items passed, 2290 s
+    PASS  parasitics   3 of 3 items passed, 2506 s
+    OPEN  electrical   9 of 13 items passed, 2506 s
+            fail slew/func/SS: 164 pins over; worst place10517/A 0.4215 ns (at most 0.32), block_data[55]$_DFF_P_/SI 0.4138 ns
+            fail slew/func/TT: 1 pins over; worst u_crossbar.response_data[122]$_DFF_P_/SI 0.3216 ns
+    OPEN  slack        40 of 42 items passed, 2507 s
+            fail hold/func/FF: -0.008907 ns (at least 0), u_packet_decoder.readers[155]$_SDFFE_PN0P_/QN to
+                 u_packet_decoder.issue_pairs[5]$_DFF_P_/SI; 3 of 16648 endpoints miss, by 0.01107 ns in all
+    PASS  corners      11 of 11 items passed, 2507 s
+
+(shift as func). Setup passes in every mode and corner, hold at SS and TT.
+
+Project scripts on the pair (``make -k clock-report flat-timing
+window-read-report scan-sim SCRIPT_STAGE=final``, commit 3842734)::
+
+    all 60581 sinks: insertion 375.3 to 529.5 ps, skew 154.3 ps (limits 600 and 100)   SS, FAIL
+    all 60581 sinks: insertion 260.6 to 393.5 ps, skew 133.0 ps (limits 600 and 100)   FF, FAIL
+    flat timing func SS: setup +5.6 ps, hold +25.6 ps                                  PASS
+    flat timing func FF: hold -8.9 ps, 9.3 ps in all                                   FAIL
+    flat timing shift SS: setup +6411.7 ps, hold +23.1 ps                              PASS
+    flat timing shift FF: hold -0.4 ps                                                 FAIL
+    PASS window read: 48 reads within 6 stages, every stage slack at least 0  (worst stage 106.9 ps)
+    PASS 4 chains (engine), PASS 16 chains (top)
+
+The port budget check (scripts/budget_check.tcl in func and shift, SS and
+FF) passes all four on this pair; the table is in doc/integration.rst.

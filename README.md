@@ -63,13 +63,13 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | third pass: port skew 90.7 ps at SS on the result port registers that the useful skew delays (75 of 841), clock pin slew 78.9 ps at TT on 19 pins | build/signoff/dru_top_route clocks, 7691fa9 |
 | Top static IR drop | at most 2.0% | third pass: 9.02 mV VDD (1.29% of 0.7 V), 6.79 mV VSS (0.97%), passes (first pass 6.69%) | build/signoff/dru_top_route ir, 7691fa9 |
 | Top DRC | clean | not read on the third pass; first pass 54 V1.S.3 markers (signoff/pending) | build/signoff/dru_top, 650b0b2 |
-| Window read, request port register to input register (third pass) | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths, worst stage slack 107.2 ps at SS | `make window-read-report SCRIPT_STAGE=final`, runs/reports/window_read_third_pass.txt, 3e7fbfc |
+| Window read, request port register to input register (fourth pass) | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths, worst stage slack 106.9 ps at SS (third pass 107.2 ps, runs/reports/window_read_third_pass.txt) | `make window-read-report SCRIPT_STAGE=final`, 3842734 |
 | Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: res out setup +21.7 ps at SS, win_rsp hold +1.1 ps at FF (doc/integration.rst, Check against flat timing) | `make handoff` on the engine of 16e2489 and the top of 7691fa9, scripts 76a4ed4, build/handoff/budgets |
 | Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the best routed pair (engine signed off, top not) | `make handoff`, build/handoff, 76a4ed4 |
 | Flat timing of both routed levels | clean | fourth-pass top with the signed-off engine: func SS setup +5.6 ps, hold +25.6 ps (pass); func FF hold -8.9 ps (9.3 ps in all, fail); shift SS pass (hold +23.1 ps); shift FF hold -0.4 ps (fail); worst boundary hold +9.0 ps at FF (into u_engine0). Third pass: hold -33.7 ps at FF | `make flat-timing SCRIPT_STAGE=final`, build/scripts/flat_timing, 3842734 (flow bd0f49f) |
 | Clock insertion, skew across both levels | at most 600 ps, within 100 ps | fourth pass SS 375.3 to 529.5 ps, skew 154.3 ps; FF 260.6 to 393.5 ps, skew 133.0 ps (third 189.9 ps, second 122 ps, first 157.8 ps): missed | `make clock-report SCRIPT_STAGE=final`, 3842734 (flow bd0f49f) |
 | Window read, request port register to input register | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths of the routed top, worst stage slack 146.9 ps at SS | `make window-read-report SCRIPT_STAGE=final`, runs/first-full-pass.rst, dc7fe28 |
-| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern), engine second ECO round with the third-pass top | `make scan-sim SCRIPT_STAGE=final`, 03dafb9 |
+| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern), signed-off engine with the fourth-pass top (third pass: the same) | `make scan-sim SCRIPT_STAGE=final`, 3842734 |
 | Engine outline | die at most 24,500 um2 | die 137.862 x 177.660 um (24,493 um2), core 133.5 x 173.3 um at 54.0% start utilization | runs/signoff.csv, fc563c7 |
 | Top outline | die at most 178,800 um2, width over height 1.330 to 1.337 | die 488.16 x 366.12 um (178,725 um2, 1.3333) | runs/signoff.csv, 650b0b2 |
 | Channel between engines on one side | at most 12 um | 6.4 um | runs/top-first-placement.rst, 64ecf3d |
@@ -105,18 +105,21 @@ the engines; the final stage reads the routed database (`TOP_ROUTED ?= route`).
 
 Open:
 
-- Every row of signoff/pending, all of them the top's: hold, slew, port skew and clock pin slew (third
-  pass) and DRC (first pass, not read on the third). The top's IR drop passes (1.29% VDD). The ECO tries
-  found the causes (runs/top-third-eco.rst): the useful skew delays port registers (the merge registers
-  take res_ready from its port), res_valid reached its first repeater over up to 155 um of bare wire, two
-  decoder leaf wires give the clock pin slew, and the port inputs cross the engine channels with their
-  wire driven from the port, which gives the slew misses at the input buffers and the channels no room
-  for the repair. The next pass makes those changes at placement and the clock tree, where the ECO
-  could not.
-- Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the third pass reads
-  189.9 ps at SS, its useful skew at the result merge included.
-- Flat timing fails on the top's hold (scan shift, window read, four-state, level report and the port
-  budget check pass); release 1.0.
+- Every row of signoff/pending, all of them the top's. Fourth pass: hold at FF (-8.9 ps, 3 endpoints)
+  and slew (164 pins at SS); port skew and clock pin slew stand from the third pass until sign-off's
+  clocks check reads the fourth; DRC stands from the first pass (not read since); IR drop was last read
+  on the third pass (1.29% VDD, passes). The ECO tries on the third pass found the causes
+  (runs/top-third-eco.rst): the useful skew delays port registers (the merge registers take res_ready
+  from its port), res_valid reached its first repeater over up to 155 um of bare wire, two decoder leaf
+  wires give the clock pin slew, and the port inputs cross the engine channels with their wire driven
+  from the port, which gives the slew misses at the input buffers and leaves the channels no room for a
+  routed repair. The fourth pass carried the first two into its clock tree stage; the port input wires
+  and the clock pin slew are the next pass's.
+- Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the fourth pass reads
+  154.3 ps at SS and 133.0 ps at FF (second pass 122 ps, the best). Four passes have missed it; the top's
+  own registers spread 375 to 519 ps at SS, so the next step is the top's tree itself.
+- Flat timing fails on the top's hold at FF (-8.9 ps in func, -0.4 ps in shift); scan shift, window
+  read, four-state, level report and the port budget check pass; release 1.0.
 - The engine is about twice the requirements' planned size at every POSITIONS value (runs/positions.rst);
   doc/plan.rst gives the corrected plan of about 63,000 cells.
 - Four top mutants survive; each is equivalent under the interface (runs/top-mutants.rst), and the score
