@@ -88,8 +88,16 @@ when this record was written::
             fail hold/func/FF: -0.008907 ns (at least 0), u_packet_decoder.readers[155]$_SDFFE_PN0P_/QN to
                  u_packet_decoder.issue_pairs[5]$_DFF_P_/SI; 3 of 16648 endpoints miss, by 0.01107 ns in all
     PASS  corners      11 of 11 items passed, 2507 s
+    OPEN  clocks       7 of 10 items passed, 3861 s
+            fail port_skew/func/SS/clk: 0.046979 ns (at most 0.04545), engine_src_data[4]$_DFF_P_/CLK at 0.4848,
+                 mean 0.4378; 11 of 841 port registers over
+            fail slew/func/TT: 151.91 ps (at most 60), u_packet_decoder.issue_ctu[0]$_DFF_P_/CLK; 8 of 6417 pins over
+    PASS  macros       11 of 11 items passed, 3955 s
 
-(shift as func). Setup passes in every mode and corner, hold at SS and TT.
+(shift as func). The result registers no longer miss port skew; the src
+port registers, 47.0 ps from the mean at SS, now do. The clock pin slew
+stands on a leaf wire of the decoder's issue clock, as in the third pass,
+and is worse (151.9 against 78.9 ps). Setup passes in every mode and corner, hold at SS and TT.
 
 Project scripts on the pair (``make -k clock-report flat-timing
 window-read-report scan-sim SCRIPT_STAGE=final``, commit 3842734)::
