@@ -75,8 +75,7 @@ Sign-off and the project's scripts
 ----------------------------------
 
 ``signoff run signoff/dru_top.toml --only slack,clocks,electrical,lvs,placement,parasitics,corners,macros,levels,routing,goals -j 8``
-(build/signoff/dru_top_fourth, commit 3842734), as far as it had reported
-when this record was written::
+(build/signoff/dru_top_fourth, commit 3842734)::
 
     PASS  placement    4 of 4 items passed, 1442 s
     PASS  lvs          7 of 7 items passed, 2290 s
@@ -93,8 +92,13 @@ when this record was written::
                  mean 0.4378; 11 of 841 port registers over
             fail slew/func/TT: 151.91 ps (at most 60), u_packet_decoder.issue_ctu[0]$_DFF_P_/CLK; 8 of 6417 pins over
     PASS  macros       11 of 11 items passed, 3955 s
+    PASS  routing      6 of 6 items passed, 4658 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        3 of 4 items passed, 0 s
+            error bench_block_cycles: this run measured no figure bench_block_cycles
+    SIGNOFF FAIL dru_top (not signed off): 7 passed; failed: goals; open: slack, clocks, electrical
 
-(shift as func). The result registers no longer miss port skew; the src
+(shift as func). goals errs only because the run left the bench out. The result registers no longer miss port skew; the src
 port registers, 47.0 ps from the mean at SS, now do. The clock pin slew
 stands on a leaf wire of the decoder's issue clock, as in the third pass,
 and is worse (151.9 against 78.9 ps). Setup passes in every mode and corner, hold at SS and TT.

@@ -55,7 +55,7 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Top routed setup and hold, every mode and corner | clean | third pass, routed without its ECO: setup met at every corner (sign-off's pending setup row had nothing under it; flow +24.5 ps at SS on u_engine2 res_valid into the merge, second pass -70.6 ps); hold -29.3 ps at SS (33 endpoints), -30.0 ps at TT, -33.7 ps at FF (258 endpoints) | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,ir,lvs,...`, build/signoff/dru_top_route, 7691fa9; runs/top-third-pass.rst |
 | Top detailed route, global route | no violation, no overflow | fourth pass: global route overflow 0; detailed route 0 violations after 7 passes (63 min, 14 threads), 982,591 um (third pass 0 after 5, 972,194 um) | runs/top-fourth-pass.rst, bd0f49f |
 | Top sign-off slack, fourth pass | clean | setup passes in every mode and corner, hold passes at SS and TT; hold -8.9 ps at FF in func and shift (3 of 16,648 endpoints, 11.1 ps in all); 40 of 42 items | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,lvs,placement,parasitics,corners,macros,levels,routing,goals -j 8`, build/signoff/dru_top_fourth, 3842734 |
-| Top LVS, placement, parasitics, corners, macros, fourth pass | clean | lvs 7 of 7, placement 4 of 4, parasitics 3 of 3, corners 11 of 11, macros 11 of 11 pass | same run, 3842734 |
+| Top LVS, placement, parasitics, corners, macros, routing, levels, fourth pass | clean | lvs 7 of 7, placement 4 of 4, parasitics 3 of 3, corners 11 of 11, macros 11 of 11, routing 6 of 6, levels 1 of 1 pass; goals 3 of 4 (bench_block_cycles needs the bench check, which this partial run left out) | same run, 3842734 |
 | Top clock checks (sign-off), fourth pass | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | port skew 47.0 ps at SS (11 of 841, the src port registers; TT and FF pass; the result registers no longer miss); clock pin slew 151.9 ps at TT on 8 pins of one decoder leaf wire; 7 of 10 items | same run, 3842734 |
 | Top electrical, fourth pass | clean | 164 slew misses at SS (worst 421.5 ps), 1 at TT (321.6 ps), none at FF; capacitance and port buffers pass (9 of 13 items) | same run, 3842734 |
 | Top routed timing, flow's own report (fourth pass) | clean | setup met at SS (+11.9 ps) and FF; hold met at SS (+3.6 ps), -8.9 ps at FF (3 endpoints, 14.3 ps in all) | build/dru_top/final_report.txt, runs/top-fourth-pass.rst, bd0f49f |
