@@ -103,13 +103,13 @@ $(2)-route: $(2)-global-route
 	  env LEVEL=$(1) $$(OPENROAD) flow/route.tcl
 
 $(2)-eco: $(2)-route
-	@$$(STAGE) $(1) eco build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/timing_report.tcl \
+	@$$(STAGE) $(1) eco build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=route $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) $$(OPENROAD) flow/eco.tcl'
 
 # A second ECO round on the first round's database, with its own extraction.
 $(2)-eco2: $(2)-eco
-	@$$(STAGE) $(1) eco2 build/$(1)/eco.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/timing_report.tcl \
+	@$$(STAGE) $(1) eco2 build/$(1)/eco.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=eco $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco ECO_NAME=eco2 $$(OPENROAD) flow/eco.tcl'
 

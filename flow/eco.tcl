@@ -348,6 +348,66 @@ if {$eco_buffer_repair} {
     }
   }
 
+  # port register clocks (flow/port_clocks.tcl)
+  if {[info exists eco_port_clock_late]} {
+    source flow/port_clocks.tcl
+    set port_leaves [speed_port_clocks $eco_port_clock_late $eco_port_clock_buffer 1]
+    puts "eco: $port_leaves leaf clock buffers of late port registers made $eco_port_clock_buffer"
+  }
+
+  # input port nets over slew on extracted wires
+  # The top's port buffers stand beside the logic they serve (port_buffers_at_loads),
+  # so a west or east port drives the channel wire up to its buffer, up to 180 um,
+  # with the drive that the constraints give the port: 25 such nets read up to 406 ps
+  # against 320 at SS on the fourth pass's routed wires (runs/top-fourth-eco.rst).
+  # Repair judges a net only from a cell's output, so levels that set
+  # eco_port_slew_ps give each input port net whose loads read over that slew (ps,
+  # at any loaded corner) a buffer at the port, which then drives the wire.
+  if {[info exists eco_port_slew_ps]} {
+    set port_master [[ord::get_db] findMaster $eco_port_slew_buffer]
+    set core [$block getCoreArea]
+    set port_buffers 0
+    foreach port [all_inputs] {
+      set bterm [sta::sta_to_db_port $port]
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set worst 0.0
+      foreach load [$net getITerms] {
+        # port loads are port buffers, whose names hold no brackets
+        set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          set pin [get_pins -quiet [string map {\\ {} [ {\[} ] {\]}} $name]]
+        }
+        if {$pin eq ""} {
+          error "eco: no timing pin for $name"
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst <= $eco_port_slew_ps} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 2000)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+      incr port_buffers
+      set buffer [odb::dbInst_create $block $port_master ${eco_name}_port_buffer_$port_buffers]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${eco_name}_port_net_$port_buffers]
+      foreach load [$net getITerms] {
+        $load disconnect
+        $load connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      puts [format "eco: port %s reads %.1f ps at its loads, a buffer at the port" [$bterm getName] $worst]
+    }
+    puts "eco: $port_buffers input port nets over $eco_port_slew_ps ps, a buffer at each port"
+  }
+
   # parasitics of the edited nets
   # The nets that the edits above rewired keep no valid extraction: a block
   # output's net now ends at its new buffer, and the wire it had belongs to
@@ -419,9 +479,20 @@ if {$eco_buffer_repair} {
       set x [expr {$x + $load_x}]
       set y [expr {$y + $load_y}]
     }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    # Levels that set eco_slew_buffer_midway put the buffer halfway between the
+    # net's driver and its slow loads: where the wire, not the loads, gives the
+    # slew, a buffer at the loads reads the same slew at its own input.
+    set driver [eco_net_driver $net]
+    if {[info exists eco_slew_buffer_midway] && $eco_slew_buffer_midway && $driver ne ""} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
     incr slew_buffers
     set buffer [odb::dbInst_create $block $slew_master ${eco_name}_slew_buffer_$slew_buffers]
-    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${eco_name}_slew_net_$slew_buffers]
     foreach load $loads {

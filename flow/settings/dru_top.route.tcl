@@ -80,44 +80,45 @@ set eco_setup_margin 10
 set eco_rounds 10
 set eco_paths 500
 # Buffer and sizing repair after the swaps, with a hold margin of its own,
-# and the nets it touches routed again (flow/eco.tcl)
-# The second top pass left it off, since the engine's buffer ECO took 22 GB
-# in its detailed route beside the top's, and finished with -32.5 ps of hold
-# at FF (TNS -4.4 ns) that nothing after the clock tree had repaired. The
-# top's ECO now runs once the engine is done, with the memory to itself.
+# and the nets it touches routed again (flow/eco.tcl).
 set eco_buffer_repair 1
-# The engine's first routed round repaired hold with 12 ps of margin and
-# read -6.1 ps at FF on its new extraction (runs/engine-third-pass.rst), so
-# the top, where a second round costs another full detailed-route pass over
-# the die, repairs with 20.
-set eco_hold_margin 20
-set eco_slew_margin 20
+# The third pass's ECO repaired with 20 ps of hold margin and 20% of slew
+# margin and made 3,599 cells, whose incremental route did not converge
+# (runs/top-third-eco.rst). The fourth pass misses hold by 8.9 ps on three
+# endpoints and slew on 164 pins, so its ECO repairs with 12 ps and 10%.
+set eco_hold_margin 12
+set eco_slew_margin 10
 set eco_slew_buffer BUFx4_ASAP7_75t_L
+# Loads still over the slew limit after repair get a buffer halfway between
+# their driver and themselves, since at the top the wire gives the slew
+# (SDFHx1 QN nets, channel nets of 150 to 210 um; runs/top-fourth-eco.rst).
+set eco_slew_buffer_midway 1
+# Input port nets whose loads read over 256 ps (80% of the 320 ps limit at
+# SS) on the extracted wires get a buffer at the port (flow/eco.tcl).
+set eco_port_slew_ps 256
+set eco_port_slew_buffer BUFx6f_ASAP7_75t_SL
 
 # detailed route and fill
 set route_iterations 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-# The routed ECO cuts the useful-skew chains back to one buffer (port skew of
-# the result registers), buffers every engine output whose nearest load lies
-# over 30 um away and whose setup slack is within 30 ps (the first try,
-# without the slack bound, buffered 1,099 outputs), and frees the hold
-# buffers for its hold repair (flow/eco.tcl).
-set eco_clock_late_buffers 1
-set eco_block_output_reach 30
-set eco_block_output_slack 30
-set eco_block_output_buffer BUFx12f_ASAP7_75t_SL
+# The fourth pass builds its useful-skew chains with one buffer and buffers
+# its engine outputs after the tree, so its ECO does neither again; it frees
+# the hold buffers for its hold repair (flow/eco.tcl).
 set eco_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Register clock pins over 55 ps of slew on the extracted wires (SS and FF
 # loaded) get a clock buffer of their own (flow/eco.tcl); sign-off's limit is
 # 60 ps at TT, and these leaf-wire slews read 2 ps lower at TT than at SS.
 set eco_clock_pin_slew 55
 set eco_clock_pin_buffer BUFx8_ASAP7_75t_SL
-# The incremental route of this ECO (3,599 new cells, 7,549 nets changed)
-# stopped twice at DRT-1231 and stood at 6,362 violations in its third pass
-# after 93 minutes, so the top's ECO reroutes every net on the incremental
-# global route's guides (flow/eco.tcl, runs/top-third-eco.rst).
-set eco_full_reroute 1
-# That full reroute routed clean but took the engine channels' port nets
-# round the engines (src_data[41] 149.6 to 471.0 um, setup -1.38 ns at SS),
-# so the top's final stage reads the routed database, not this ECO's
-# (Makefile, TOP_ROUTED).
+# Port registers whose clock reaches them over 38 ps after the port
+# registers' mean at SS (sign-off allows 45.5) get a BUFx16f leaf buffer and
+# lose the tree's dummy loads on that leaf: four leaves at the west end of
+# the middle channel clock source registers 40 to 48.7 ps after the mean on
+# the fourth pass (flow/port_clocks.tcl).
+set eco_port_clock_late 38
+set eco_port_clock_buffer BUFx16f_ASAP7_75t_SL
+# The full reroute of the third pass's ECO (eco_full_reroute 1) routed clean
+# but took the engine channels' port nets round the engines (src_data[41]
+# 149.6 to 471.0 um, setup -1.38 ns at SS, runs/top-third-eco.rst), so the
+# fourth pass's ECO of a few hundred cells routes only the changed nets.
+set eco_full_reroute 0
