@@ -114,7 +114,7 @@ $(2)-eco2: $(2)-eco
 	  bash -c 'env LEVEL=$(1) SOURCE=eco $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco ECO_NAME=eco2 $$(OPENROAD) flow/eco.tcl'
 
 $(2)-final: $(2)-$(7)
-	@$$(STAGE) $(1) final build/$(1)/$(7).odb flow/final.tcl flow/timing_report.tcl flow/gds.sh \
+	@$$(STAGE) $(1) final build/$(1)/$(7).odb flow/final.tcl flow/grid_width.tcl $(wildcard flow/settings/$(1).final.tcl) flow/timing_report.tcl flow/gds.sh \
 	  $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) $(5) -- \
 	  bash -c 'env LEVEL=$(1) ROUTED=$(7) $$(OPENROAD) flow/final.tcl && flow/gds.sh $(1) "$$(KIT_LEFS) $(filter %.lef,$(4))" "$$(KIT_GDS) $(5)"$(6)'
 endef

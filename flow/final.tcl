@@ -27,6 +27,19 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from cells: $renamed"
 
+# supply straps over a layer's maximum width (flow/grid_width.tcl), on
+# levels whose flow/settings/LEVEL.final.tcl names them in grid_max_width
+# as layer, maximum and gap in um
+if {[file exists flow/settings/$level.final.tcl]} {
+  source flow/settings/$level.final.tcl
+}
+if {[info exists grid_max_width]} {
+  source flow/grid_width.tcl
+  foreach {layer max gap} $grid_max_width {
+    split_wide_straps $layer $max $gap
+  }
+}
+
 # outputs
 # They are written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb

@@ -93,10 +93,13 @@ set eco_slew_buffer BUFx4_ASAP7_75t_L
 # their driver and themselves, since at the top the wire gives the slew
 # (SDFHx1 QN nets, channel nets of 150 to 210 um; runs/top-fourth-eco.rst).
 set eco_slew_buffer_midway 1
-# Input port nets whose loads read over 256 ps (80% of the 320 ps limit at
-# SS) on the extracted wires get a buffer at the port (flow/eco.tcl).
-set eco_port_slew_ps 256
-set eco_port_slew_buffer BUFx6f_ASAP7_75t_SL
+# Input port nets whose loads read over a slew on the extracted wires can get
+# a buffer at the port (eco_port_slew_ps, flow/eco.tcl). The fourth pass's
+# first ECO buffered 50 such ports at 256 ps: their new nets, 150 to 180 um
+# along the west middle channel beside the old ones, left 1,580 of the
+# route's 3,278 violations there after 64 passes (runs/top-fourth-eco.rst),
+# so the top's ECO leaves the port nets alone; their slew is the next
+# placement's (port buffers nearer the ports).
 
 # detailed route and fill
 set route_iterations 64
