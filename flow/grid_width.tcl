@@ -4,10 +4,17 @@
 # The top's M9 straps are 4.4 um wide (flow/dru_top.grid.tcl), and the kit's
 # deck allows M9 at most 2.0 um (rule M9.W.5, 46 markers on the fourth pass,
 # runs/top-fourth-eco.rst); pdngen and the router do not read that rule. M9
-# carries no signal, so each such strap becomes parts of at most max um with
-# gap um between them over the same span, the via arrays beneath it become
-# one array under each part with as many columns as fit, and a supply pin on
-# the strap becomes one pin on each part. Returns the number of straps split.
+# carries no signal, so each such strap becomes an odd number of parts of at
+# most max um with gap um between them over the same span, so that a part
+# stays on the strap's centre line, where the supply feed points lie
+# (scripts/power_sources.tcl); the via arrays beneath it become one array
+# under each part with as many columns as fit, and a supply pin on the strap
+# becomes one pin on each part. Returns the number of straps split.
+proc parts_of {width max gap} {
+  set count [expr {int(ceil(double($width + $gap) / ($max + $gap)))}]
+  return [expr {$count % 2 ? $count : $count + 1}]
+}
+
 proc split_wide_straps {layer_name max_um gap_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -35,7 +42,7 @@ proc split_wide_straps {layer_name max_um gap_um} {
         if {$width <= $max} {
           continue
         }
-        set count [expr {int(ceil(double($width + $gap) / ($max + $gap)))}]
+        set count [parts_of $width $max $gap]
         set part [expr {($width - ($count - 1) * $gap) / $count}]
         set low [expr {$vertical ? [$sbox xMin] : [$sbox yMin]}]
         set parts {}
@@ -147,7 +154,7 @@ proc split_wide_straps {layer_name max_um gap_um} {
           continue
         }
         incr wide
-        set count [expr {int(ceil(double($width + $gap) / ($max + $gap)))}]
+        set count [parts_of $width $max $gap]
         set part [expr {($width - ($count - 1) * $gap) / $count}]
         set low [expr {$vertical ? $x1 : $y1}]
         for {set index 0} {$index < $count} {incr index} {
