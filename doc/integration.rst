@@ -218,7 +218,12 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are straps on M9. M8 and M9 carry power only. The top
-grid lands on the engines' M5 power pins through M6 and M7 straps.
+grid lands on the engines' M5 power pins through M6 and M7 straps. Each M9
+strap of the grid spans 4.4 um at a 21.6 um pitch; since the kit's deck
+allows M9 at most 2.0 um wide (rule M9.W.5), the final stage draws it as
+three 1.2 um straps 0.4 um apart over the same span, each with its via
+array to M8 and its own supply pin (flow/grid_width.tcl). The middle strap
+lies on the centre line, where the feed points below stand.
 
 The IR-drop figures of the block assume a feed that chip integration has
 not given yet. We take one bump per rail every 43.2 um in both directions,
@@ -482,7 +487,8 @@ in the engine channels were rerouted round the engines). The fourth pass
 (runs/top-fourth-pass.rst) makes both changes at its clock tree stage: one
 delay buffer, and each engine output whose load lies over 30 um away and
 whose setup is short buffered at the pin (10 outputs). The hand-off set
-in build/handoff was made from the third pass.
+in build/handoff is made from the fourth pass with the final stage's M9
+split (commit c3736fc); its four budget runs pass.
 
 Note that the clock reports of the routed levels have measured more than
 80 ps between the levels (README, Targets against measured results). Every
@@ -603,14 +609,16 @@ item open at the time of writing are below.
    * - ``dru_engine``
      - none
    * - ``dru_top``
-     - Hold at every corner, slew at the port input buffers and on scan
-       hops, port register skew on the result registers, clock pin slew at
-       TT on two leaf nets, V1 spacing markers in DRC (first pass; DRC not
-       read on the third)
+     - Fourth pass: hold at FF on 3 endpoints (-8.9 ps), slew on 164 pins
+       at SS (port input nets driven along the engine channels, SDFHx1 QN
+       nets, long channel nets), port register skew 47.0 ps at SS on eleven
+       src port registers, clock pin slew 151.9 ps at TT on one decoder
+       leaf wire (runs/top-fourth-pass.rst, runs/top-fourth-eco.rst)
    * - Both levels
      - Skew across both levels against 100 ps (clock report), and flat
        timing of both levels, which fails on the top's hold
 
 The engine budgets pass the flat check above on the best routed pair. The
-top's IR drop passes with its bump pattern as power sources (1.29% VDD on
-the third pass).
+top's IR drop passes with its bump pattern as power sources (1.39% on the
+worst rail, fourth pass with the M9 split, commit c3736fc), and its DRC
+passes beyond the rules that stock blocks break.

@@ -30,13 +30,28 @@ build/dru_top/final.gds, flow bd0f49f)::
   width. Neither pdngen nor the router reads that rule. The first pass's
   grid had narrower M9; the straps were widened for the top's IR drop.
 
-Fix: the final stage splits every M9 strap wider than 2.0 um into two
-2.0 um straps 0.4 um apart over the same span, puts a via array of 17
-columns under each (the 4.4 um strap had 39) and a supply pin on each
-(flow/grid_width.tcl, flow/settings/dru_top.final.tcl). M9 carries no
-signal, so no route changes. On the fourth pass's routed database::
+Fix: the final stage splits every M9 strap wider than 2.0 um into an odd
+number of parts 0.4 um apart over the same span, puts a via array under
+each part and a supply pin on each (flow/grid_width.tcl,
+flow/settings/dru_top.final.tcl). M9 carries no signal, so no route
+changes. On the fourth pass's routed database::
 
     split_wide_straps: 46 M9 straps over 2.0 um split, 3082 via arrays replaced, 46 pins split
+
+The first version made two 2.0 um parts (17 via columns each, 39 before).
+``signoff run ... --only drc,lvs,grid,ir,routing,macros,placement -j 6``
+on that GDS (build/signoff/dru_top_m9, commit acab707, stopped in drc)
+passed lvs 7 of 7, grid 7 of 7, placement 4 of 4 and macros 11 of 11, but
+ir could not run::
+
+    ERROR ir           0 of 2 items passed, 2738 s
+            error drop/VDD: power.sources: ['M9', 9.36, 15.6] lies on no wire of VDD
+
+The feed points (scripts/power_sources.tcl) lie on the straps' centre
+lines, where the 0.4 um gap of two parts falls. The split now makes an odd
+number of parts: three 1.2 um straps with 10 via columns each (commit
+c3736fc), which keeps metal on the centre line and the feed pattern as it
+was.
 
 ECO try 1: buffers at the ports
 -------------------------------
@@ -90,3 +105,70 @@ them on the new port nets: each port net's new part runs 150 to 180 um
 along the channel beside the port nets already routed there, which leaves
 no room. Not kept. The port nets' slew needs their buffers placed nearer
 the ports before the route (the next placement), not after it.
+
+ECO try 2: no port buffers
+--------------------------
+
+The same ECO without the port buffers (``make top-eco -o top-route``,
+``CPUS=0-7 THREADS=8``, commit acab707): the same clock pin buffers and
+port-register leaves; repair then found 163 slew violations and inserted
+94 buffers in 155 nets (23 cells resized), the port nets among them, and
+hold repair 20 buffers for 24 endpoints; 8 midway buffers; 125 new and 46
+resized cells, 329 nets changed. The route stopped at DRT-1231 on the same
+pin as try 1 (``bank_read_data[1107]`` SE, an unchanged net), started
+again, and ended its first pass at 7,096 violations (try 1: 8,532, then
+3,278 that no later pass reduced). It was stopped there (15:04) to give
+the machine to the full sign-off run of the fourth pass with its M9 fix;
+not kept.
+
+Conclusion
+----------
+
+On this top every repair of the port nets puts cells on wires that run
+the length of the engine channels, and the incremental route cannot fit
+the new wires beside the old ones: the ECO, whatever it buffers there,
+does not converge, and a full reroute detours the channel nets round the
+engines (runs/top-third-eco.rst). The port nets' slew is to be fixed
+before the route: port buffers placed at a bounded distance from their
+port (the channel wire then driven by a cell that repair can size), not
+beside the logic. The clock pin slew, port skew and hold misses need cells
+away from the channels (a decoder leaf, three src leaves, three
+endpoints); a routed ECO of those alone was not tried, since both tries
+took the first pass of the route (35 to 40 minutes) twice over the
+DRT-1231 restart.
+
+Full sign-off of the fourth pass with the M9 split
+--------------------------------------------------
+
+``make top-final -o top-route -o abstract`` (267 s, commit c3736fc), then
+``signoff run signoff/dru_top.toml -j 12 --record`` (build/signoff/dru_top,
+about 6,200 s on CPUs 0-13)::
+
+    PASS  lock, design, size, structure, equiv, bench (15 of 15), coverage, placement,
+          gatesim (24 of 24), rtl, mutants, crossings, grid (7 of 7), parasitics,
+          corners, power (3 of 3), lvs (7 of 7), ir (2 of 2), exceptions, constrained,
+          sdc (20 of 20), macros (11 of 11), routing (6 of 6), levels, goals (4 of 4)
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 164 pins over; worst place10517/A 0.4218 ns (at most 0.32)
+    OPEN  slack        40 of 42 items passed
+            fail hold/func/FF: -0.008926 ns (at least 0), u_packet_decoder.readers[155]$_SDFFE_PN0P_/QN to
+                 u_packet_decoder.issue_pairs[5]$_DFF_P_/SI; 3 of 16648 endpoints miss, by 0.01127 ns in all
+    OPEN  clocks       7 of 10 items passed
+            fail port_skew/func/SS/clk: 0.046982 ns (at most 0.04545), engine_src_data[4]$_DFF_P_/CLK at 0.4848, mean 0.4378
+            fail slew/func/TT: 151.91 ps (at most 60), u_packet_decoder.issue_ctu[0]$_DFF_P_/CLK; 8 of 6417 pins over
+    FAIL  drc          3 of 4 items passed, 5496 s
+            fail pending/rule/M9.W.5: nothing fails under the pending row dru_top:drc:rule/M9.W.5: remove the row
+            note: the deck ran on 363 of the die's 1813 windows; --seed draws others
+            note: 739398 markers lie in 18 rules that stock blocks break too, and are not judged
+    N/A   frozen, antenna, rebuilt, faults, record (16 figures written to runs/signoff.csv)
+    SIGNOFF FAIL dru_top (not signed off): 25 passed; failed: drc; open: slack, clocks, electrical
+
+The split clears M9.W.5 and no other rule beyond the stock ones appears,
+so the pending row is removed; with it the run's verdict would have been
+SIGNOFF OPEN. IR drop on the worst rail: 9.73 mV (1.39%, third pass
+1.29%, limit 2.0%). Power 351.2 mW on the workload, 319.5 mW of it in the
+engines and SRAMs. Timing is that of the fourth pass (hold -8.9 ps at FF,
+setup +11.9 ps at SS): M9 carries no signal. ``make handoff -o engine -o
+top`` made the hand-off set from this database; its four budget runs pass
+(least margins as in doc/integration.rst: result group +11.8 ps setup at
+SS, win_rsp +9.0 ps hold at FF).

@@ -10,13 +10,16 @@ window SRAM banks and their crossbar in `dru_top`, in ASAP7 at 1.1 GHz (909 ps).
 
 The design is **not signed off** as a whole. **`dru_engine` is signed off**: its third pass, rebuilt from a
 clean build folder, routed clean and repaired in two routed ECO rounds, gives SIGNOFF PASS in a full
-`signoff run` (runs/engine-third-pass.rst, commit 16e2489). The top's third pass (engine channels kept clear, useful skew at the
-result merge) routed clean with setup met. Three routed ECO tries on it (runs/top-third-eco.rst) did not
-give a better database, but found the causes, and the fourth pass (runs/top-fourth-pass.rst, flow of
-bd0f49f), restarted from the third pass's placement with one useful-skew buffer, res_valid buffered at the
-engine pins and hold repaired after the tree with 35 ps of margin, routed clean with setup met and hold
-missed by 8.9 ps at FF on 3 endpoints (third pass: 33.7 ps on 258). It is the best routed top; sign-off
-has not yet read all of it. The 100 ps skew limit across both levels is still missed (154.3 ps at SS).
+`signoff run` (runs/engine-third-pass.rst, commit 16e2489). The best top is the fourth pass
+(runs/top-fourth-pass.rst, flow of bd0f49f), restarted from the third pass's placement with one useful-skew
+buffer, res_valid buffered at the engine pins and hold repaired after the tree, routed clean, with its M9
+supply straps split by the final stage to the kit's 2.0 um maximum width (runs/top-fourth-eco.rst, commit
+c3736fc). A full `signoff run` on it (build/signoff/dru_top, commit c3736fc) passes DRC beyond the stock
+rules, LVS, IR drop, the grid, the bench, gatesim, equivalence and every other check but four: hold at FF
+(-8.9 ps, 3 of 16,648 endpoints), slew (164 pins at SS), port skew (47.0 ps against 45.5 ps at SS) and clock
+pin slew at TT (151.9 ps on 8 pins of one leaf wire), all in signoff/pending. Two routed ECO tries on the
+fourth pass did not converge in the engine channels and were not kept (runs/top-fourth-eco.rst). The 100 ps
+skew limit across both levels is still missed (154.3 ps at SS).
 RTL is frozen at commit b7136c9.
 
 ## Documents
@@ -51,7 +54,8 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Engine detailed route | no violation | 0 after 6 passes (82 min, 8 threads), 504,979 um; both ECO rounds 0 | runs/engine-third-pass.rst, 16e2489 |
 | Engine power at 1.1 GHz, workload | recorded | 62.9 mW | runs/signoff.csv, 16e2489 |
 | Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,721 um2 | runs/signoff.csv, 16e2489 |
-| Top routed ECO | setup kept, hold and slew repaired, routed clean | not met: incremental route stopped twice at DRT-1231 and stood at 6,362 violations; full reroute routed clean, hold -17.0 ps SS / -50.2 ps FF (0.14 ns in all at FF), but setup -1.38 ns at SS on channel port nets rerouted round the engines; not kept | `make top-eco -o top-route`, `make top-final`, runs/top-third-eco.rst, 76a4ed4 |
+| Top full sign-off, fourth pass with the M9 split | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 25 checks passed; failed: drc, on its pending row M9.W.5 alone, which the split had cleared (the row is now removed); open: slack, clocks, electrical (the four rows of signoff/pending); N/A: frozen, antenna, rebuilt, faults, record | `signoff run signoff/dru_top.toml -j 12 --record`, build/signoff/dru_top, runs/top-fourth-eco.rst, c3736fc |
+| Top routed ECO on the fourth pass | setup kept, hold, slew and clocks repaired, routed clean | not met: with buffers at 50 ports the incremental route stood at 3,278 violations after 64 passes (1,576 on the new port nets in the west channel); without them, 7,096 after its first pass, stopped; not kept (third pass: incremental 6,362, full reroute detoured the channel nets) | `make top-eco -o top-route`, runs/top-fourth-eco.rst, 1e922fc and acab707 |
 | Top routed setup and hold, every mode and corner | clean | third pass, routed without its ECO: setup met at every corner (sign-off's pending setup row had nothing under it; flow +24.5 ps at SS on u_engine2 res_valid into the merge, second pass -70.6 ps); hold -29.3 ps at SS (33 endpoints), -30.0 ps at TT, -33.7 ps at FF (258 endpoints) | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,ir,lvs,...`, build/signoff/dru_top_route, 7691fa9; runs/top-third-pass.rst |
 | Top detailed route, global route | no violation, no overflow | fourth pass: global route overflow 0; detailed route 0 violations after 7 passes (63 min, 14 threads), 982,591 um (third pass 0 after 5, 972,194 um) | runs/top-fourth-pass.rst, bd0f49f |
 | Top sign-off slack, fourth pass | clean | setup passes in every mode and corner, hold passes at SS and TT; hold -8.9 ps at FF in func and shift (3 of 16,648 endpoints, 11.1 ps in all); 40 of 42 items | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,lvs,placement,parasitics,corners,macros,levels,routing,goals -j 8`, build/signoff/dru_top_fourth, 3842734 |
@@ -59,11 +63,11 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Top clock checks (sign-off), fourth pass | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | port skew 47.0 ps at SS (11 of 841, the src port registers; TT and FF pass; the result registers no longer miss); clock pin slew 151.9 ps at TT on 8 pins of one decoder leaf wire; 7 of 10 items | same run, 3842734 |
 | Top electrical, fourth pass | clean | 164 slew misses at SS (worst 421.5 ps), 1 at TT (321.6 ps), none at FF; capacitance and port buffers pass (9 of 13 items) | same run, 3842734 |
 | Top routed timing, flow's own report (fourth pass) | clean | setup met at SS (+11.9 ps) and FF; hold met at SS (+3.6 ps), -8.9 ps at FF (3 endpoints, 14.3 ps in all) | build/dru_top/final_report.txt, runs/top-fourth-pass.rst, bd0f49f |
-| Top LVS, grid, placement, power | clean, recorded | lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 pass (third pass) | build/signoff/dru_top_route, 7691fa9 |
+| Top LVS, grid, placement, power, bench, gatesim, equivalence | clean, recorded | fourth pass with the M9 split: lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 (351.2 mW on the workload, 319.5 mW of it in the four engines and twelve SRAMs), bench 15 of 15, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, structure, crossings, mutants, coverage, sdc 20 of 20, constrained 19 of 19, exceptions, corners, parasitics, macros pass | build/signoff/dru_top, c3736fc |
 | Top electrical, third pass | clean | 288 slew misses at SS (worst 502 ps), 9 at TT, 1 at FF; capacitance and port buffers now pass | build/signoff/dru_top_route electrical, 7691fa9 |
 | Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | third pass: port skew 90.7 ps at SS on the result port registers that the useful skew delays (75 of 841), clock pin slew 78.9 ps at TT on 19 pins | build/signoff/dru_top_route clocks, 7691fa9 |
-| Top static IR drop | at most 2.0% | third pass: 9.02 mV VDD (1.29% of 0.7 V), 6.79 mV VSS (0.97%), passes (first pass 6.69%) | build/signoff/dru_top_route ir, 7691fa9 |
-| Top DRC | clean | not read on the third pass; first pass 54 V1.S.3 markers (signoff/pending) | build/signoff/dru_top, 650b0b2 |
+| Top static IR drop | at most 2.0% | fourth pass with the M9 split: worst rail 9.73 mV (1.39% of 0.7 V), passes; third pass 9.02 mV VDD (1.29%), 6.79 mV VSS (0.97%) | build/signoff/dru_top ir, c3736fc |
+| Top DRC | clean (no rule beyond those stock blocks break) | passes on 363 of 1,813 windows after the final stage's M9 split (739,398 markers in 18 stock rules, not judged); before it, 46 M9.W.5 markers (4.4 um M9 straps) and no V1.S.3 | build/signoff/dru_top drc, c3736fc; build/signoff/dru_top_drc4, acab707 (fourth pass, flow bd0f49f) |
 | Window read, request port register to input register (fourth pass) | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths, worst stage slack 106.9 ps at SS (third pass 107.2 ps, runs/reports/window_read_third_pass.txt) | `make window-read-report SCRIPT_STAGE=final`, 3842734 |
 | Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: res out setup +21.7 ps at SS, win_rsp hold +1.1 ps at FF (doc/integration.rst, Check against flat timing) | `make handoff` on the engine of 16e2489 and the top of 7691fa9, scripts 76a4ed4, build/handoff/budgets |
 | Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the best routed pair (engine signed off, top not) | `make handoff`, build/handoff, 76a4ed4 |
@@ -106,16 +110,15 @@ the engines; the final stage reads the routed database (`TOP_ROUTED ?= route`).
 
 Open:
 
-- Every row of signoff/pending, all of them the top's. Fourth pass: hold at FF (-8.9 ps, 3 endpoints)
-  and slew (164 pins at SS); port skew 47.0 ps at SS on the src port registers and clock pin slew
-  151.9 ps at TT on one decoder leaf wire; DRC stands from the first pass (not read since); IR drop was last read
-  on the third pass (1.29% VDD, passes). The ECO tries on the third pass found the causes
-  (runs/top-third-eco.rst): the useful skew delays port registers (the merge registers take res_ready
-  from its port), res_valid reached its first repeater over up to 155 um of bare wire, two decoder leaf
-  wires give the clock pin slew, and the port inputs cross the engine channels with their wire driven
-  from the port, which gives the slew misses at the input buffers and leaves the channels no room for a
-  routed repair. The fourth pass carried the first two into its clock tree stage; the port input wires
-  and the clock pin slew are the next pass's.
+- Every row of signoff/pending, all of them the top's, from the full sign-off run of the fourth pass with
+  its M9 split (build/signoff/dru_top, c3736fc): hold at FF (-8.9 ps, 3 endpoints), slew (164 pins at SS),
+  port skew 47.0 ps at SS on the src port registers, clock pin slew 151.9 ps at TT on one decoder leaf
+  wire. DRC, LVS and IR drop pass. The causes (runs/top-fourth-eco.rst): 25 input port nets are driven
+  by the port itself along up to 182 um of engine channel to their buffers beside the logic, SDFHx1 QN
+  nets with five loads, three src leaf buffers reached late through the west channel, and one leaf wire.
+  A routed repair of the port nets crowds the channels (two ECO tries on this pass, three on the third),
+  so the next pass places each port buffer at a bounded distance from its port; the clock and hold misses
+  are cells away from the channels, for a routed ECO of those alone.
 - Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the fourth pass reads
   154.3 ps at SS and 133.0 ps at FF (second pass 122 ps, the best). Four passes have missed it; the top's
   own registers spread 375 to 519 ps at SS, so the next step is the top's tree itself.
