@@ -86,7 +86,7 @@ $(2)-place: $(2)-global-place
 	  env LEVEL=$(1) $$(OPENROAD) flow/place.tcl
 
 $(2)-cts: $(2)-place
-	@$$(STAGE) $(1) cts build/$(1)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/block_outputs.tcl flow/timing_report.tcl flow/checks.tcl \
+	@$$(STAGE) $(1) cts build/$(1)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/checks.tcl \
 	  $$(wildcard flow/$(1).clock_sinks.tcl flow/$(1).clock.tcl) \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/cts.tcl

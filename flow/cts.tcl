@@ -68,6 +68,78 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
 
+# leaf drivers to their registers
+# The tree builder leaves the leaf buffers of a small gated tree at the
+# branch points of its H-tree: on the top's fourth pass the 16 leaves of the
+# decoder's issue clock stood 30 to 54 um from their registers, and one of
+# them gave 151.9 ps of clock pin slew at TT on the routed wires against
+# sign-off's 60 ps (runs/top-fourth-pass.rst). Levels that set
+# clock_leaf_reach (um) move each leaf driver whose registers lie farther
+# than that to their centre, with the dummy loads that the tree hung on it,
+# before the branches are balanced; its wire then runs from the stronger
+# driver above.
+if {[info exists clock_leaf_reach]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves_moved 0
+  set farthest_before 0.0
+  set farthest_after 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set dummies {}
+    set sinks {}
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      } else {
+        set registers_only 0
+      }
+    }
+    if {$driver eq "" || !$registers_only || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set x 0.0
+    set y 0.0
+    set far 0.0
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+      set far [expr {max($far, abs($sink_x - $driver_x) + abs($sink_y - $driver_y))}]
+    }
+    set far [expr {$far / $dbu}]
+    if {$far <= $clock_leaf_reach} {
+      continue
+    }
+    set x [expr {round($x / [llength $sinks])}]
+    set y [expr {round($y / [llength $sinks])}]
+    set after 0.0
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set after [expr {max($after, abs($sink_x - $x) + abs($sink_y - $y))}]
+    }
+    set farthest_before [expr {max($farthest_before, $far)}]
+    set farthest_after [expr {max($farthest_after, $after / $dbu)}]
+    foreach dummy $dummies {
+      lassign [$dummy getLocation] dummy_x dummy_y
+      $dummy setLocation [expr {$dummy_x + $x - $driver_x}] [expr {$dummy_y + $y - $driver_y}]
+    }
+    $driver setLocation $x $y
+    incr leaves_moved
+  }
+  puts [format "leaf drivers moved to their registers: %d (farthest register %.1f um before, %.1f um after)" \
+    $leaves_moved $farthest_before $farthest_after]
+}
+
 # Each memory clock pin joins the register tree of its own clock, on the leaf
 # net whose driver is nearest to the pin. Where a clock also reaches clock
 # gates, the tree builder gives its registers a root of their own, named
@@ -205,6 +277,20 @@ set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 if {[file exists flow/$level.clock.tcl]} { source flow/$level.clock.tcl }
+
+# port register clocks
+# Sign-off holds the port registers within 45.5 ps of their mean clock
+# arrival. On the top's fourth pass eleven source registers at the west end
+# of the middle channel read 47.0 ps at SS on the routed wires
+# (runs/top-fourth-pass.rst). Levels that set cts_port_clock_late (ps, on
+# the placement estimate at SS) make the leaf buffers of later port
+# registers the strongest clock buffer and take off their dummy loads
+# (flow/port_clocks.tcl), leaving the rest of the margin to the route.
+if {[info exists cts_port_clock_late]} {
+  source flow/port_clocks.tcl
+  estimate_parasitics -placement
+  puts "port register leaves made $cts_port_clock_buffer: [speed_port_clocks $cts_port_clock_late $cts_port_clock_buffer 1]"
+}
 detailed_placement
 
 # timing repair

@@ -56,8 +56,18 @@ if {$grt_repair} {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $cts_setup_margin
+  # Levels may give the global route a hold margin of its own
+  # (grt_hold_margin) and free their hold cells for this repair alone, as
+  # after the tree.
   if {$grt_hold_repair} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+    if {[info exists hold_cells]} {
+      unset_dont_use [get_lib_cells $hold_cells]
+    }
+    repair_timing -hold -hold_margin [expr {[info exists grt_hold_margin] ? $grt_hold_margin : $hold_margin}] \
+      -setup_margin $cts_setup_margin
+    if {[info exists hold_cells]} {
+      set_dont_use [get_lib_cells $hold_cells]
+    }
   }
   global_route -start_incremental -allow_congestion
   detailed_placement

@@ -1,4 +1,4 @@
-# Clock arrival at the port registers, sourced by the routed ECO stage
+# Clock arrival at the port registers, sourced by the clock tree stage and the routed ECO
 #
 # Sign-off holds every register that a port reaches through buffers alone
 # within 45.5 ps of those registers' mean clock arrival. On the top's fourth

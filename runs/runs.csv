@@ -43,3 +43,6 @@ top-fourth-drc,dru_top,final,11.9,0,-8.9,0,"46 M9.W.5 (signoff drc, 363 of 1,813
 top-fourth-eco-port-buffers,dru_top,eco,5.9 (changed nets estimated),0,met (changed nets estimated),not run,"3,278 after 64 passes (1,576 on the new port nets in the west channel; 1 x DRT-1231; stage 5,424 s)",not recorded,top-fourth-eco.rst
 top-fourth-eco-no-port-buffers,dru_top,eco,not recorded,not recorded,not recorded,not run,"7,096 after the first pass, stopped (1 x DRT-1231)",not recorded,top-fourth-eco.rst
 top-fourth-m9-signoff,dru_top,final,11.9,0,-8.9,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows, after the M9 split)",5595.3 (cell area),top-fourth-eco.rst
+top-fifth-cts,dru_top,cts,-8.4,-10.8,met,not run,not run,120678 (design area),top-fifth-pass.rst
+top-fifth-grt-no-hold-repair,dru_top,global_route,6.0,0,-20.7,0,not run,not recorded,top-fifth-pass.rst
+top-fifth-grt,dru_top,global_route,6.0,0,met,0,not run,120775 (design area),top-fifth-pass.rst

@@ -6,6 +6,17 @@ set clock_gate_cell ICGx5_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
+# Leaf buffers whose registers lie farther than this (um) move to the
+# registers' centre before the balance (flow/cts.tcl): the decoder's issue
+# clock leaves stood 30 to 54 um from their registers on the fourth pass.
+set clock_leaf_reach 25
+# Port registers clocked over 30 ps after the port registers' mean on the
+# placement estimate at SS get the strongest leaf buffer and lose their
+# dummy loads (flow/cts.tcl, flow/port_clocks.tcl); sign-off allows 45.5 ps
+# on the routed wires, where the fourth pass read 47.0.
+set cts_port_clock_late 30
+set cts_port_clock_buffer BUFx16f_ASAP7_75t_SL
+
 # clock balance after the tree (flow/cts.tcl), in ps of the placement
 # estimate at SS, as in the engine
 set clock_balance_passes 5
@@ -52,13 +63,24 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # global route
 # Repair on the global route's parasitics (flow/global_route.tcl).
 set grt_repair 1
-# Slew repair on the global route aims 20% below the limit (port input nets
-# read 427 ps at SS on the third pass's routed wires).
-set grt_slew_margin 20
+# Slew repair on the global route aims 35% below the limit. At 20% the
+# fourth pass still read 164 pins over 320 ps at SS on its routed wires; at
+# those pins the routed slew was 0.67 to 3.26 times the global route's
+# estimate, 1.51 at the median (1.19 at the 10th percentile), and 320 / 1.51
+# is 212 ps, a third below the limit (runs/top-fifth-pass.rst).
+set grt_slew_margin 35
 # Hold repair on the global route's parasitics ran past 50 minutes at its
-# first iteration at the top (801 endpoints, worst -30.4 ps at FF), so the
-# top repairs hold after the clock tree and in the routed ECO only.
-set grt_hold_repair 0
+# first iteration at the top's third pass (801 endpoints, worst -30.4 ps at
+# FF), so the fourth pass repaired hold after the clock tree and in the
+# routed ECO only. The fifth pass's slew repair at 35% buffered the write
+# data nets of the SRAMs, and hold at FF went from met after the tree to
+# -20.7 ps (122.5 ps in all, window_bank[6] wd_in) on the global route
+# (runs/top-fifth-pass.rst), so hold is repaired here too, with the hold
+# cells freed. From the global route to the routed wires hold at FF lost
+# 8.5 ps on the fourth pass (-0.4 to -8.9) and 7.9 ps on the third, so the
+# margin is 15 ps.
+set grt_hold_repair 1
+set grt_hold_margin 15
 # No clock balance on the global route at the top. On a trial global route
 # (engine views of the engine's clock tree stage) the top's sinks lay between
 # 450.2 and 637.1 ps; the first pass delayed 139 early branches, and the

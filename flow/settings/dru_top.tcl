@@ -30,6 +30,11 @@ set pdn_pin_layer M9
 # placement
 set place_density 0.62
 set port_buffers_at_loads 1
+# Each port buffer within 60 um of its port (flow/place.tcl): an input port
+# drove up to 182 um of channel wire to its buffer beside the logic, and the
+# 25 input nets over 320 ps at SS on the fourth pass's routed wires spanned
+# 147 to 182 um (up to 406 ps, runs/top-fourth-eco.rst).
+set port_buffer_reach 60
 # Setup repair aims 30 ps past the period, kept for the clock tree and the
 # routes that come later.
 set repair_setup_margin 30

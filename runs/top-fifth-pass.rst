@@ -1,0 +1,117 @@
+Fifth pass of the top: from its placement
+=========================================
+
+The fourth pass (runs/top-fourth-pass.rst, with the M9 split of
+runs/top-fourth-eco.rst) signed off 25 checks and left four kinds of miss
+that its routed ECO tries could not mend without crowding the engine
+channels: slew (164 pins at SS), hold at FF (3 endpoints, -8.9 ps), port
+skew (47.0 ps at SS on eleven src port registers) and clock pin slew
+(151.9 ps at TT on one leaf wire of the decoder's issue clock). This pass
+starts again from the fourth pass's global placement
+(``make top-place -o top-global-place``, then each later stage with ``-o``
+on the one before it; CPUS=0-7 THREADS=8 for placement and the tree,
+CPUS=0-13 THREADS=14 from the global route on) with changes aimed at the
+cause of each.
+
+Causes read on the fourth pass
+------------------------------
+
+- Slew. Of the 164 pins, 25 are input port nets: the port buffer stood
+  beside the logic it serves (``port_buffers_at_loads``), so the port drove
+  147 to 182 um of channel wire with the drive that the constraints give it
+  (BUFx2), and repair never judges a net that a port drives. The rest are
+  nets that the global route's repair had left under its target: a session
+  on the fourth pass's global route database (global route run again at 4
+  threads, ``estimate_parasitics -global_routing``, the pins of sign-off's
+  max_slew.rpt at SS) read the routed slew at those pins as 0.67 to 3.26
+  times the estimate, 1.51 at the median and 1.19 at the 10th percentile;
+  51 of the 165 report lines were already over 256 ps (the 20% target) in
+  the estimate, the port nets among them.
+- Clock pin slew. The tree builder left the leaf buffers of the issue
+  clock's small H-tree (16 leaves) at its branch points: in the fourth
+  pass's tree database they stood 30 to 54 um from their registers (the
+  leaf with 151.9 ps: buffer at (189.5, 155.8), its seven registers near
+  (218, 175)). The leaf nets of the register tree stand within 27 um.
+- Port skew. The late src port registers sit on four leaves at the west
+  end of the middle channel; on this pass's placement estimate after the
+  tree the latest port register was 41.3 ps after the mean (45.5 allowed on
+  the routed wires).
+
+Changes
+-------
+
+- Placement (flow/place.tcl, ``port_buffer_reach 60`` in
+  flow/settings/dru_top.tcl): a port buffer whose logic lies more than
+  60 um from its port stands within 60 um of the port, first along the
+  port's own axis (into the channel), staggered between 30 and 60 um so
+  that the pins spread along the channel. Repair then buffers the rest of
+  the way from a cell's output::
+
+    port buffers toward their logic: 564, 278 of them held within 60 um of the port
+
+- Tree (flow/cts.tcl, ``clock_leaf_reach 25``): a leaf buffer whose
+  registers (all of its loads, dummy loads aside) lie farther than 25 um
+  moves to their centre with its dummy loads, before the memory clock pins
+  are hung on and the branches balanced::
+
+    leaf drivers moved to their registers: 16 (farthest register 57.0 um before, 49.0 um after)
+
+  In the tree database the issue clock's leaves now stand 0.7 to 16 um from
+  their registers' centre.
+- Tree (flow/cts.tcl, flow/port_clocks.tcl, ``cts_port_clock_late 30``):
+  the leaf buffers of port registers over 30 ps after the port registers'
+  mean become BUFx16f and lose their dummy loads, after the balance and the
+  engine match::
+
+    port_clocks: 547 port registers, mean arrival 473.6 ps, latest 41.3 ps after it, 5 leaf buffers over 30.0 ps
+    port register leaves made BUFx16f_ASAP7_75t_SL: 5
+
+- Global route: slew repair aims 35% below the limit (20 before), from the
+  median ratio above (320 / 1.51 = 212 ps).
+
+Clock tree stage (644 s)
+------------------------
+
+On the placement estimate (build/dru_top/cts_report.txt): setup -8.4 ps at
+SS (``u_engine3`` res_valid into ``u_result_merge.pointer[3]``, 10.8 ps in
+all; the fourth pass -9.4 ps at the same point), hold met at SS and FF
+(worst +31.1 ps at FF against the 35 ps margin); 35,270 standard cells,
+14,792 of them buffers; register tree 393.5 to 513.8 ps at SS.
+
+Global route, first run (978 s)
+-------------------------------
+
+Overflow 0 on every layer, 1,056,014 um. Repair: 819 slew violations at
+the 35% target, 567 buffers in 361 nets and 539 resized cells (the fourth
+pass: 448 and 262 buffers); setup repair from -48.4 ps to met. On the
+global route's parasitics::
+
+    SS setup wns     0.0 tns       0.0     (worst +6.0 ps, u_engine3 res_valid to u_result_merge.pointer[0])
+    SS hold  wns     0.0 tns       0.0
+    FF setup wns     0.0 tns       0.0
+    FF hold  wns   -20.7 tns    -122.5     (u_window_loader.write_data[72] to window_bank[6] wd_in[72])
+
+Register tree 383.6 to 546.7 ps at SS (the fourth pass at the same point:
+409.3 to 558.8 ps). Hold at FF had been met after the tree; the slew repair
+buffered the SRAM write data nets, which then arrive earlier. The top had
+not repaired hold on the global route since its third pass (that repair ran
+past 50 minutes at 801 endpoints), so the stage now repairs hold there too,
+with 15 ps of margin (the fourth pass lost 8.5 ps of hold at FF from the
+global route to the routed wires) and the hold cells freed, and was run
+again.
+
+Global route, with hold repair (1,107 s)
+----------------------------------------
+
+The same route and slew repair (the run repeats at 14 threads), then 82
+hold endpoints at FF and 78 hold buffers. On the global route's
+parasitics::
+
+    SS setup wns     0.0 tns       0.0     (worst +6.0 ps, u_engine3 res_valid to u_result_merge.pointer[0])
+    SS hold  wns     0.0 tns       0.0     (worst +43.0 ps)
+    FF setup wns     0.0 tns       0.0
+    FF hold  wns     0.0 tns       0.0     (worst +15.3 ps, issue_descriptor[111] to block_data[112])
+
+35,898 standard cells, 15,420 of them buffers (the fourth pass after its
+global route: 35,651 and 15,183 after the route); overflow 0 after the
+repair's incremental routes. The detailed route was started on it.
