@@ -59,7 +59,8 @@ if {$grt_repair} {
   # Levels may give the global route a hold margin of its own
   # (grt_hold_margin) and free their hold cells for this repair alone, as
   # after the tree.
-  if {$grt_hold_repair} {
+  proc grt_hold {} {
+    global hold_cells grt_hold_margin hold_margin cts_setup_margin
     if {[info exists hold_cells]} {
       unset_dont_use [get_lib_cells $hold_cells]
     }
@@ -67,6 +68,23 @@ if {$grt_repair} {
       -setup_margin $cts_setup_margin
     if {[info exists hold_cells]} {
       set_dont_use [get_lib_cells $hold_cells]
+    }
+  }
+  if {$grt_hold_repair} {
+    grt_hold
+  }
+  # Timing repair undoes some of the slew repair: on the top's fifth pass
+  # it removed 24 buffers, sized 34 cells up and added 78 hold buffers, and
+  # a fresh estimate then read 45 pins over the 320 ps limit, SDFHx1 QN nets
+  # of five loads among them (runs/top-fifth-pass.rst). Levels that set
+  # grt_repair_after_timing repair the design once more, at the same target.
+  if {[info exists grt_repair_after_timing] && $grt_repair_after_timing} {
+    estimate_parasitics -global_routing
+    repair_design {*}[expr {[info exists grt_slew_margin] ? [list -slew_margin $grt_slew_margin] : {}}]
+    # That repair took the fifth pass's worst hold at FF from +15.3 to
+    # +0.5 ps, so hold is repaired once more after it.
+    if {$grt_hold_repair} {
+      grt_hold
     }
   }
   global_route -start_incremental -allow_congestion
@@ -78,6 +96,8 @@ write_db $build/global_route.odb
 
 # reports
 estimate_parasitics -global_routing
+# pins over their slew limit on the global route's parasitics, for the log
+puts "pins over the slew limit on the global route: [sta::max_slew_violation_count]"
 set stage global_route
 source flow/timing_report.tcl
 

@@ -45,4 +45,6 @@ top-fourth-eco-no-port-buffers,dru_top,eco,not recorded,not recorded,not recorde
 top-fourth-m9-signoff,dru_top,final,11.9,0,-8.9,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows, after the M9 split)",5595.3 (cell area),top-fourth-eco.rst
 top-fifth-cts,dru_top,cts,-8.4,-10.8,met,not run,not run,120678 (design area),top-fifth-pass.rst
 top-fifth-grt-no-hold-repair,dru_top,global_route,6.0,0,-20.7,0,not run,not recorded,top-fifth-pass.rst
-top-fifth-grt,dru_top,global_route,6.0,0,met,0,not run,120775 (design area),top-fifth-pass.rst
+top-fifth-grt-hold,dru_top,global_route,6.0,0,met (45 slew pins on a fresh estimate),0,not run,120775 (design area),top-fifth-pass.rst
+top-fifth-grt-slew-again,dru_top,global_route,6.0,0,0.5,0,not run,120794 (design area),top-fifth-pass.rst
+top-fifth-grt,dru_top,global_route,6.0,0,15.3,0,not run,not recorded,top-fifth-pass.rst

@@ -112,6 +112,41 @@ parasitics::
     FF setup wns     0.0 tns       0.0
     FF hold  wns     0.0 tns       0.0     (worst +15.3 ps, issue_descriptor[111] to block_data[112])
 
-35,898 standard cells, 15,420 of them buffers (the fourth pass after its
-global route: 35,651 and 15,183 after the route); overflow 0 after the
-repair's incremental routes. The detailed route was started on it.
+35,898 standard cells, 15,420 of them buffers; overflow 0 after the
+repair's incremental routes. The detailed route was started on it, and
+stopped 11 minutes in: a session on this database (global route run again
+on one thread, ``report_check_types -max_slew -violators`` at SS) read 45
+pins over the 320 ps limit on the estimate, up to 432.1 ps, on about a
+dozen nets such as SDFHx1 QN nets of five loads (bank_read_data[459],
+36.5 um; bank_read_data[100], 59.6 um) and a hold buffer's net. The slew
+repair had left none (``Remaining 0``); the setup repair after it had
+removed 24 buffers and sized 34 cells up, and the hold repair had added 78
+delay cells.
+
+Global route, slew repaired after timing (1,258 s)
+--------------------------------------------------
+
+``grt_repair_after_timing 1``: repair_design once more after the timing
+repair, at the same target. It found 167 slew violations, sized 47 cells
+and added 142 buffers on 131 nets, and the stage's own count on its final
+estimate read ``pins over the slew limit on the global route: 0``. Setup
++6.0 ps at SS, hold met at SS and FF, but the worst hold at FF fell from
++15.3 to +0.5 ps (``issue_ctu[1]`` to ``bank_read_data[119]`` SI, the next
++9.8 ps). With 8.5 ps lost to the route on the fourth pass, that leaves
+misses for an ECO, so the detailed route started on it was stopped at once
+and the stage repairs hold once more after the second slew repair.
+
+Global route, hold repaired after the second slew repair (1,150 s)
+------------------------------------------------------------------
+
+The second hold repair found 2 endpoints and added 2 delay cells; the
+stage's count still reads ``pins over the slew limit on the global route:
+0``. On the global route's parasitics::
+
+    SS setup wns     0.0 tns       0.0     (worst +6.0 ps, u_engine3 res_valid to u_result_merge.pointer[0])
+    SS hold  wns     0.0 tns       0.0
+    FF setup wns     0.0 tns       0.0
+    FF hold  wns     0.0 tns       0.0     (worst +15.3 ps, issue_descriptor[111] to block_data[112])
+
+36,042 standard cells, 15,564 of them buffers; register tree 383.6 to
+546.7 ps at SS. The detailed route was started on it.

@@ -81,6 +81,8 @@ set grt_slew_margin 35
 # margin is 15 ps.
 set grt_hold_repair 1
 set grt_hold_margin 15
+# Slew repaired again after the timing repair (flow/global_route.tcl).
+set grt_repair_after_timing 1
 # No clock balance on the global route at the top. On a trial global route
 # (engine views of the engine's clock tree stage) the top's sinks lay between
 # 450.2 and 637.1 ps; the first pass delayed 139 early branches, and the
