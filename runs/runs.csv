@@ -48,3 +48,4 @@ top-fifth-grt-no-hold-repair,dru_top,global_route,6.0,0,-20.7,0,not run,not reco
 top-fifth-grt-hold,dru_top,global_route,6.0,0,met (45 slew pins on a fresh estimate),0,not run,120775 (design area),top-fifth-pass.rst
 top-fifth-grt-slew-again,dru_top,global_route,6.0,0,0.5,0,not run,120794 (design area),top-fifth-pass.rst
 top-fifth-grt,dru_top,global_route,6.0,0,15.3,0,not run,not recorded,top-fifth-pass.rst
+top-fifth-route-final,dru_top,final,17.6,0,1.6,0,0 (router; 9 passes; 60 min),not recorded,top-fifth-pass.rst

@@ -150,3 +150,26 @@ stage's count still reads ``pins over the slew limit on the global route:
 
 36,042 standard cells, 15,564 of them buffers; register tree 383.6 to
 546.7 ps at SS. The detailed route was started on it.
+
+Detailed route (3,623 s) and final
+----------------------------------
+
+``make top-route -o top-global-route`` (CPUS=0-13 THREADS=14): violations
+after each pass 13,250, 2,151, 1,729, then down to 12, 7, 7, 3 and 0;
+984,294 um of wire (the fourth pass: 13,139, 2,187, 1,756, 68, 5, 5, 0 and
+982,591 um). ``make top-final -o top-route -o abstract`` (234 s), with the
+M9 split::
+
+    split_wide_straps: 46 M9 straps over 2.0 um split, 3082 via arrays replaced, 46 pins split
+
+The final stage's own timing on the extracted wires
+(build/dru_top/final_report.txt)::
+
+    SS setup wns     0.0 tns       0.0     (worst +17.6 ps, u_packet_decoder.block_x[11] to readback_data[10])
+    SS hold  wns     0.0 tns       0.0     (worst +28.3 ps, load_pair[3] to fill_done_pair[3])
+    FF setup wns     0.0 tns       0.0
+    FF hold  wns     0.0 tns       0.0     (worst +1.6 ps, window_bank[10] select_q to its SRAM's ce_in)
+
+against +11.9 ps setup at SS and -8.9 ps hold at FF (3 endpoints) on the
+fourth pass. The register tree and the SRAM clock pins read 375.9 to
+510.0 ps at SS in the flow's report_clock_latency (rise).
