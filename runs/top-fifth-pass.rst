@@ -155,7 +155,7 @@ Detailed route (3,623 s) and final
 ----------------------------------
 
 ``make top-route -o top-global-route`` (CPUS=0-13 THREADS=14): violations
-after each pass 13,250, 2,151, 1,729, then down to 12, 7, 7, 3 and 0;
+after each pass 13,250, 2,151, 1,729, 77, 12, 7, 7, 3 and 0 (9 passes);
 984,294 um of wire (the fourth pass: 13,139, 2,187, 1,756, 68, 5, 5, 0 and
 982,591 um). ``make top-final -o top-route -o abstract`` (234 s), with the
 M9 split::
