@@ -49,11 +49,13 @@ KIT_GDS := $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 
 # The final stage takes the ECO's database: the engine's second round
 # (its first round's reroute left -12.5 ps of setup and -6.1 ps of hold on
-# the extracted wires). The top takes its routed database as it stands
-# (route): its ECO (top-eco) rerouted the port nets in the engine channels
-# round the engines and missed setup by 1.38 ns (runs/top-third-eco.rst).
+# the extracted wires). The top takes its ECO, which since the fifth pass
+# only swaps L drivers of slow nets to SL and keeps every wire
+# (runs/top-fifth-pass.rst); the third and fourth passes' buffering ECOs
+# did not converge in the engine channels (runs/top-third-eco.rst,
+# runs/top-fourth-eco.rst).
 ENGINE_ROUTED ?= eco2
-TOP_ROUTED ?= route
+TOP_ROUTED ?= eco
 
 # Stages of one level: $(1) is the level, $(2) its short name, $(3) the target
 # that makes the views of the levels below it, $(4) those views, $(5) their GDS,

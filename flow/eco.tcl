@@ -219,6 +219,57 @@ proc destroy_wires {block names} {
   return $destroyed
 }
 
+# slew swaps
+# The SL twin of an L cell drives harder with the same footprint and pins,
+# so a swap keeps every wire. Levels that set eco_slew_swap_ps move the L
+# driver of every net with a pin over that slew (ps, at SS, on the extracted
+# wires) to SL; a swap that makes hold at FF worse than before goes back.
+if {[info exists eco_slew_swap_ps]} {
+  set hold_before [worst_hold]
+  set slew_drivers {}
+  foreach cell [get_cells *] {
+    if {![string match *_L [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $output]
+      if {$net eq ""} {
+        continue
+      }
+      set worst 0.0
+      foreach pin [concat $output [get_pins -quiet -of_objects $net -filter "direction==input"]] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst > $eco_slew_swap_ps} {
+        lappend slew_drivers [list [get_full_name $cell] $worst]
+      }
+    }
+  }
+  set slew_swapped {}
+  foreach entry $slew_drivers {
+    lassign $entry name worst
+    set master [get_property [get_cells $name] ref_name]
+    if {[llength [get_lib_cells -quiet */[regsub {_L$} $master _SL]]]} {
+      replace_cell $name [regsub {_L$} $master _SL]
+      lappend slew_swapped $name
+      puts [format "eco: %s %s to SL, its net's worst pin %.1f ps at SS" $name $master $worst]
+    }
+  }
+  set slew_reverted 0
+  if {[worst_hold] < min(0.0, $hold_before) - 1e-13} {
+    foreach name $slew_swapped {
+      set master [get_property [get_cells $name] ref_name]
+      replace_cell $name [regsub {_SL$} $master _L]
+      incr slew_reverted
+    }
+  }
+  puts [format "eco: %d drivers of nets over %.1f ps moved to SL, %d taken back for hold; hold worst %.1f ps at FF" \
+    [llength $slew_swapped] $eco_slew_swap_ps $slew_reverted [expr {[worst_hold] * 1e12}]]
+  set list [open $build/${eco_name}_swaps.txt a]
+  puts $list [join $slew_swapped \n]
+  close $list
+}
+
 # buffers and sizing
 # Levels whose settings ask for it repair slew, setup and hold with new and
 # resized cells, and only the nets those touch are routed again.

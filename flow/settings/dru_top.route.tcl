@@ -103,9 +103,17 @@ set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.1 M7 0.2}
 set eco_setup_margin 10
 set eco_rounds 10
 set eco_paths 500
+# Drivers of nets with a pin over 300 ps at SS on the extracted wires move
+# from L to SL, which keeps every wire (flow/eco.tcl): the fifth pass's
+# sign-off read one pin over the 320 ps limit (place12983/Y, 325.1 ps,
+# runs/top-fifth-pass.rst).
+set eco_slew_swap_ps 300
 # Buffer and sizing repair after the swaps, with a hold margin of its own,
-# and the nets it touches routed again (flow/eco.tcl).
-set eco_buffer_repair 1
+# and the nets it touches routed again (flow/eco.tcl). The fourth pass's
+# tries of it did not converge in the engine channels
+# (runs/top-fourth-eco.rst), and the fifth pass's routed database misses
+# only what swaps can mend and two clock pins, so its ECO swaps alone.
+set eco_buffer_repair 0
 # The third pass's ECO repaired with 20 ps of hold margin and 20% of slew
 # margin and made 3,599 cells, whose incremental route did not converge
 # (runs/top-third-eco.rst). The fourth pass misses hold by 8.9 ps on three
