@@ -173,3 +173,83 @@ The final stage's own timing on the extracted wires
 against +11.9 ps setup at SS and -8.9 ps hold at FF (3 endpoints) on the
 fourth pass. The register tree and the SRAM clock pins read 375.9 to
 510.0 ps at SS in the flow's report_clock_latency (rise).
+
+Sign-off of the routed fifth pass
+---------------------------------
+
+``signoff run signoff/dru_top.toml -j 12 --record`` on the routed database
+through the final stage (build/signoff/dru_top, flow of commit 3a1c8d6,
+6,250 s)::
+
+    PASS  placement    4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst place12983/Y 0.3251 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst place12983/Y 0.3251 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    FAIL  slack        42 of 43 items passed
+            fail pending/hold/*: nothing fails under the pending row dru_top:slack:hold/*: remove the row
+    PASS  power        3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 363 of the die's 1813 windows; --seed draws others
+            note: 734341 markers lie in 18 rules that stock blocks break too, and are not judged
+    FAIL  clocks       8 of 11 items passed
+            fail pending/port_skew/*: nothing fails under the pending row dru_top:clocks:port_skew/*: remove the row
+            fail slew/func/TT: 69.31 ps (at most 60), u_packet_decoder.issue_descriptor[35]$_DFF_P_/CLK; 2 of 6417 pins over
+            fail slew/shift/TT: 69.31 ps (at most 60), u_packet_decoder.issue_descriptor[35]$_DFF_P_/CLK; 2 of 6417 pins over
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF FAIL dru_top (not signed off): 26 passed; failed: slack, clocks; open: electrical;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+size, structure, equiv, bench (15 of 15), coverage, gatesim (24 of 24),
+grid, mutants, crossings, rtl, exceptions, constrained and sdc pass as
+well. Figures (runs/signoff.csv): setup +17.6 ps, hold +1.6 ps (the worst
+of every mode and corner), power 350.7 mW, 984,295 um of wire, cell area
+5,647.7 um2; IR drop 8.76 mV on VDD (1.25%) and 9.67 mV on VSS (1.38%)
+against 2.0% (build/signoff/dru_top/ir).
+
+Against the fourth pass: hold at FF (-8.9 ps on 3 endpoints) and port skew
+(47.0 ps on 11 registers) now pass, and slack and clocks fail only on their
+pending rows, which are removed; slew falls from 164 pins (worst 421.5 ps)
+to one (325.1 ps); clock pin slew from 151.9 ps on 8 pins to 69.3 ps on 2.
+The two clock pins hang on ``clknet_4_12__leaf_u_packet_decoder.issue_clock``,
+whose five registers the tree's sink clustering put on one leaf across
+70 um (x 142.4 to 212.9 um); the leaf buffer stands at their centre
+(175.1, 171.0) and issue_descriptor[35] lies 38 um from it. A clock buffer
+beside that register is a routed ECO of a new cell, not run in this pass.
+
+Project scripts on the pair (``make script-checks SCRIPT_STAGE=final``,
+CPUS=12-14, on this routed database and the engine of 16e2489)::
+
+    PASS fourstate: 16 reset cycles, readies low in reset, known for 200 cycles after
+    PASS 4 chains (engine), PASS 16 chains (top)
+    flat timing func SS: setup +10.6 ps, hold +28.3 ps                     PASS
+    flat timing func FF: setup +177.2 ps, hold +1.6 ps                     PASS
+    flat timing shift SS: setup +6432.5 ps, hold +31.3 ps                  PASS
+    flat timing shift FF: setup +6616.3 ps, hold +1.6 ps                   PASS
+    all 60581 sinks: insertion 375.9 to 527.8 ps, skew 151.9 ps (limits 600 and 100)   SS, FAIL
+    all 60581 sinks: insertion 259.7 to 393.3 ps, skew 133.6 ps (limits 600 and 100)   FF, FAIL
+    PASS window read: 48 reads within 6 stages, every stage slack at least 0 (worst stage 83.5 ps)
+    PASS level report: SLVT at most 35% of cells at every level, floorplan checks clean
+    script checks failed: clock-report
+
+Flat timing now passes in both modes at SS and FF for the first time. The
+skew across both levels (review row S7) stays missed at 151.9 ps (fourth
+pass 154.3 ps): this pass changed no part of the tree that sets it.
+
+ECO: slew swaps
+---------------
+
+``make top-eco -o top-route`` (CPUS=12-14, 386 s, commit b6db521) with
+``eco_slew_swap_ps 300`` and ``eco_buffer_repair 0``: on the flow's own
+extraction of the routed wires the session read 155 nets with a pin over
+300 ps at SS (up to 528.4 ps, wire14879), more than sign-off's extraction
+reads, and moved their L drivers to SL; no swap was taken back for hold
+(worst +1.6 ps at FF before and after). The swaps keep every wire, so the
+final stage streamed the ECO database as routed (``make top-final -o top-eco
+-o abstract``, 248 s): setup +17.6 ps at SS, hold +1.6 ps at FF, as before.
