@@ -486,9 +486,10 @@ setup by 32.6 ps. That ECO's routed database was not kept (its port nets
 in the engine channels were rerouted round the engines). The fourth pass
 (runs/top-fourth-pass.rst) makes both changes at its clock tree stage: one
 delay buffer, and each engine output whose load lies over 30 um away and
-whose setup is short buffered at the pin (10 outputs). The hand-off set
-in build/handoff is made from the fourth pass with the final stage's M9
-split (commit c3736fc); its four budget runs pass.
+whose setup is short buffered at the pin (10 outputs; 4 on the fifth
+pass). The hand-off set in build/handoff is made from the fifth pass's
+ECO database (runs/top-fifth-pass.rst, commit b6db521), with the final
+stage's M9 split.
 
 Note that the clock reports of the routed levels have measured more than
 80 ps between the levels (README, Targets against measured results). Every
@@ -514,21 +515,20 @@ with the run and commit named above it. A group passes when both slacks are
 at least 0.
 
 The table below comes from ``scripts/budget_check.tcl``, run for func and
-shift at SS and FF as ``make handoff`` runs it, on the netlists and
-extraction of ``make script-netlists SCRIPT_STAGE=final`` (2026-12-25,
-commit 3842734): the engine of commit 16e2489 (signed off) and the top's
-fourth pass (runs/top-fourth-pass.rst, flow of commit bd0f49f), which is not
-signed off. The script's budget column is the outside delay of the
-engine's constraints (409 ps in ``func``, 273 ps for the scan ports); what
-the top may spend of it after the clock offset is in the setup table
-above. In the script's ``win_req`` input row are the credit paths. All four
-runs print PASS; in ``shift`` every group has more than 6.4 ns of setup
-slack and the hold figures of ``func``, the scan rows aside (scan input
-hold 295.5 ps at SS, 192.7 ps at FF). The same check passed on the third
-pass's routed top (``make handoff``, build/handoff/budgets, with the result
-group at +21.7 ps and ``win_rsp`` hold at +1.1 ps).
+shift at SS and FF by ``make handoff`` (build/handoff/budgets, 2026-12-25,
+commit b6db521) on the netlists and extraction of the final databases:
+the engine of commit 16e2489 (signed off) and the top's fifth pass with
+its swap-only ECO (runs/top-fifth-pass.rst), which is not signed off. The
+script's budget column is the outside delay of the engine's constraints
+(409 ps in ``func``, 273 ps for the scan ports); what the top may spend of
+it after the clock offset is in the setup table above. In the script's
+``win_req`` input row are the credit paths. All four runs print PASS; in
+``shift`` every group has more than 6.4 ns of setup slack and the hold
+figures of ``func``, the scan rows aside (scan input hold 315.3 ps at SS,
+192.7 ps at FF). The same check passed on the fourth pass's routed top
+(result group +11.8 ps, ``win_rsp`` hold +9.0 ps).
 
-.. list-table:: Engine boundary against flat timing in ``func``, engine of 16e2489 with the fourth-pass top
+.. list-table:: Engine boundary against flat timing in ``func``, engine of 16e2489 with the fifth-pass top
    :header-rows: 1
 
    * - Group
@@ -538,59 +538,59 @@ group at +21.7 ps and ``win_rsp`` hold at +1.1 ps).
      - Verdict
    * - ``win_req_*`` out
      - 409 ps
-     - 125.7 ps
-     - 83.2 ps
+     - 124.5 ps
+     - 82.6 ps
      - pass
    * - ``win_req_credit`` in
      - 409 ps
-     - 310.8 ps
-     - 100.4 ps
+     - 314.1 ps
+     - 102.3 ps
      - pass
    * - ``win_rsp_*`` in
      - 409 ps
-     - 218.9 ps
-     - 9.0 ps
+     - 319.0 ps
+     - 8.4 ps
      - pass
    * - ``blk_*`` in
      - 409 ps
-     - 196.0 ps
-     - 42.3 ps
+     - 246.4 ps
+     - 54.3 ps
      - pass
    * - ``src_*`` in
      - 409 ps
-     - 40.3 ps
-     - 49.1 ps
+     - 70.2 ps
+     - 51.3 ps
      - pass
    * - ``res_*`` out
      - 409 ps
-     - 11.8 ps
-     - 93.6 ps
+     - 28.0 ps
+     - 94.8 ps
      - pass
    * - ``res_ready`` in
      - 409 ps
-     - 308.4 ps
-     - 138.3 ps
+     - 297.7 ps
+     - 133.6 ps
      - pass
    * - ``rst_n`` in
      - 409 ps
-     - 183.7 ps
-     - 77.3 ps
+     - 158.1 ps
+     - 72.1 ps
      - pass
    * - ``scan_in`` in
      - 273 ps
-     - 138.7 ps
-     - 65.5 ps
+     - 195.2 ps
+     - 66.2 ps
      - pass
    * - ``scan_out`` out
      - 273 ps
-     - 51.0 ps
-     - 84.9 ps
+     - 91.2 ps
+     - 112.3 ps
      - pass
 
-The result group's setup slack (11.8 ps, ``u_engine2`` res_data[35] into
-the result port register) and ``win_rsp`` hold at FF (9.0 ps) are the
-least margins; both are on the top's side. Hold inside the top itself
-misses by 8.9 ps at FF on this pair (README, flat timing).
+The result group's setup slack (28.0 ps, ``u_engine2`` res_valid into
+the merge) and ``win_rsp`` hold at FF (8.4 ps) are the least margins;
+both are on the top's side. Hold inside the top passes on this pair
+(README, flat timing).
 
 Not signed off
 --------------
@@ -609,16 +609,17 @@ item open at the time of writing are below.
    * - ``dru_engine``
      - none
    * - ``dru_top``
-     - Fourth pass: hold at FF on 3 endpoints (-8.9 ps), slew on 164 pins
-       at SS (port input nets driven along the engine channels, SDFHx1 QN
-       nets, long channel nets), port register skew 47.0 ps at SS on eleven
-       src port registers, clock pin slew 151.9 ps at TT on one decoder
-       leaf wire (runs/top-fourth-pass.rst, runs/top-fourth-eco.rst)
+     - Fifth pass: slew on 1 pin at SS (325.1 ps against 320), clock pin
+       slew 69.3 ps at TT on 2 pins of one decoder leaf whose registers
+       are 70 um apart; hold, port skew, DRC, LVS and IR drop pass
+       (runs/top-fifth-pass.rst). The ECO database in the hand-off set
+       swaps the L drivers of 155 slow nets to SL; its own sign-off run
+       had not finished when this was written.
    * - Both levels
-     - Skew across both levels against 100 ps (clock report), and flat
-       timing of both levels, which fails on the top's hold
+     - Skew across both levels against 100 ps (clock report: 151.9 ps at
+       SS); flat timing of both levels passes
 
 The engine budgets pass the flat check above on the best routed pair. The
-top's IR drop passes with its bump pattern as power sources (1.39% on the
-worst rail, fourth pass with the M9 split, commit c3736fc), and its DRC
+top's IR drop passes with its bump pattern as power sources (1.38% on the
+worst rail, fifth pass with the M9 split, commit 3a1c8d6), and its DRC
 passes beyond the rules that stock blocks break.

@@ -6,20 +6,23 @@ against an inter-view window and a temporal window, with the HEVC 8-tap luma fil
 and a lambda-weighted vector cost. Four hardened refinement engines (`dru_engine`) sit around twelve
 window SRAM banks and their crossbar in `dru_top`, in ASAP7 at 1.1 GHz (909 ps).
 
-![Routed top level, fourth pass: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_fourth_pass.png)
+![Routed top level, fifth pass: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_fifth_pass.png)
 
 The design is **not signed off** as a whole. **`dru_engine` is signed off**: its third pass, rebuilt from a
 clean build folder, routed clean and repaired in two routed ECO rounds, gives SIGNOFF PASS in a full
-`signoff run` (runs/engine-third-pass.rst, commit 16e2489). The best top is the fourth pass
-(runs/top-fourth-pass.rst, flow of bd0f49f), restarted from the third pass's placement with one useful-skew
-buffer, res_valid buffered at the engine pins and hold repaired after the tree, routed clean, with its M9
-supply straps split by the final stage to the kit's 2.0 um maximum width (runs/top-fourth-eco.rst, commit
-c3736fc). A full `signoff run` on it (build/signoff/dru_top, commit c3736fc) passes DRC beyond the stock
-rules, LVS, IR drop, the grid, the bench, gatesim, equivalence and every other check but four: hold at FF
-(-8.9 ps, 3 of 16,648 endpoints), slew (164 pins at SS), port skew (47.0 ps against 45.5 ps at SS) and clock
-pin slew at TT (151.9 ps on 8 pins of one leaf wire), all in signoff/pending. Two routed ECO tries on the
-fourth pass did not converge in the engine channels and were not kept (runs/top-fourth-eco.rst). The 100 ps
-skew limit across both levels is still missed (154.3 ps at SS).
+`signoff run` (runs/engine-third-pass.rst, commit 16e2489). The best top is the fifth pass
+(runs/top-fifth-pass.rst, flow of 3a1c8d6), restarted from the fourth pass's global placement with port
+buffers held within 60 um of their ports, leaf clock buffers moved to their registers, the late port
+registers' leaves made strongest, and slew and hold repaired on the global route, routed clean, with the
+final stage's M9 split. A full `signoff run` on it (build/signoff/dru_top, commit 3a1c8d6 and its records)
+passes 26 checks: DRC beyond the stock rules, LVS, IR drop (1.38% worst rail), setup and hold in every mode
+and corner, port skew, the grid, the bench, gatesim, equivalence and the rest. Open: one slew pin at SS
+(325.1 ps against 320) and two clock pins at TT (69.3 ps against 60), in signoff/pending; slack and clocks
+read FAIL in that run only on their pending rows for hold and port skew, which it cleared and which are now
+removed. The top's ECO swaps the L drivers of 155 slow nets to SL and keeps every wire (commit b6db521); a
+full `signoff run` of that database (build/signoff/dru_top_eco5) had not finished at this commit. Flat
+timing of the routed pair passes in both modes at SS and FF; the 100 ps skew limit across both levels is
+still missed (151.9 ps at SS).
 RTL is frozen at commit b7136c9.
 
 ## Documents
@@ -54,27 +57,22 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Engine detailed route | no violation | 0 after 6 passes (82 min, 8 threads), 504,979 um; both ECO rounds 0 | runs/engine-third-pass.rst, 16e2489 |
 | Engine power at 1.1 GHz, workload | recorded | 62.9 mW | runs/signoff.csv, 16e2489 |
 | Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,721 um2 | runs/signoff.csv, 16e2489 |
-| Top full sign-off, fourth pass with the M9 split | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 25 checks passed; failed: drc, on its pending row M9.W.5 alone, which the split had cleared (the row is now removed); open: slack, clocks, electrical (the four rows of signoff/pending); N/A: frozen, antenna, rebuilt, faults, record | `signoff run signoff/dru_top.toml -j 12 --record`, build/signoff/dru_top, runs/top-fourth-eco.rst, c3736fc |
-| Top routed ECO on the fourth pass | setup kept, hold, slew and clocks repaired, routed clean | not met: with buffers at 50 ports the incremental route stood at 3,278 violations after 64 passes (1,576 on the new port nets in the west channel); without them, 7,096 after its first pass, stopped; not kept (third pass: incremental 6,362, full reroute detoured the channel nets) | `make top-eco -o top-route`, runs/top-fourth-eco.rst, 1e922fc and acab707 |
-| Top routed setup and hold, every mode and corner | clean | third pass, routed without its ECO: setup met at every corner (sign-off's pending setup row had nothing under it; flow +24.5 ps at SS on u_engine2 res_valid into the merge, second pass -70.6 ps); hold -29.3 ps at SS (33 endpoints), -30.0 ps at TT, -33.7 ps at FF (258 endpoints) | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,ir,lvs,...`, build/signoff/dru_top_route, 7691fa9; runs/top-third-pass.rst |
-| Top detailed route, global route | no violation, no overflow | fourth pass: global route overflow 0; detailed route 0 violations after 7 passes (63 min, 14 threads), 982,591 um (third pass 0 after 5, 972,194 um) | runs/top-fourth-pass.rst, bd0f49f |
-| Top sign-off slack, fourth pass | clean | setup passes in every mode and corner, hold passes at SS and TT; hold -8.9 ps at FF in func and shift (3 of 16,648 endpoints, 11.1 ps in all); 40 of 42 items | `signoff run signoff/dru_top.toml --only slack,clocks,electrical,lvs,placement,parasitics,corners,macros,levels,routing,goals -j 8`, build/signoff/dru_top_fourth, 3842734 |
-| Top LVS, placement, parasitics, corners, macros, routing, levels, fourth pass | clean | lvs 7 of 7, placement 4 of 4, parasitics 3 of 3, corners 11 of 11, macros 11 of 11, routing 6 of 6, levels 1 of 1 pass; goals 3 of 4 (bench_block_cycles needs the bench check, which this partial run left out) | same run, 3842734 |
-| Top clock checks (sign-off), fourth pass | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | port skew 47.0 ps at SS (11 of 841, the src port registers; TT and FF pass; the result registers no longer miss); clock pin slew 151.9 ps at TT on 8 pins of one decoder leaf wire; 7 of 10 items | same run, 3842734 |
-| Top electrical, fourth pass | clean | 164 slew misses at SS (worst 421.5 ps), 1 at TT (321.6 ps), none at FF; capacitance and port buffers pass (9 of 13 items) | same run, 3842734 |
-| Top routed timing, flow's own report (fourth pass) | clean | setup met at SS (+11.9 ps) and FF; hold met at SS (+3.6 ps), -8.9 ps at FF (3 endpoints, 14.3 ps in all) | build/dru_top/final_report.txt, runs/top-fourth-pass.rst, bd0f49f |
-| Top LVS, grid, placement, power, bench, gatesim, equivalence | clean, recorded | fourth pass with the M9 split: lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 (351.2 mW on the workload, 319.5 mW of it in the four engines and twelve SRAMs), bench 15 of 15, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, structure, crossings, mutants, coverage, sdc 20 of 20, constrained 19 of 19, exceptions, corners, parasitics, macros pass | build/signoff/dru_top, c3736fc |
-| Top electrical, third pass | clean | 288 slew misses at SS (worst 502 ps), 9 at TT, 1 at FF; capacitance and port buffers now pass | build/signoff/dru_top_route electrical, 7691fa9 |
-| Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | third pass: port skew 90.7 ps at SS on the result port registers that the useful skew delays (75 of 841), clock pin slew 78.9 ps at TT on 19 pins | build/signoff/dru_top_route clocks, 7691fa9 |
-| Top static IR drop | at most 2.0% | fourth pass with the M9 split: worst rail 9.73 mV (1.39% of 0.7 V), passes; third pass 9.02 mV VDD (1.29%), 6.79 mV VSS (0.97%) | build/signoff/dru_top ir, c3736fc |
-| Top DRC | clean (no rule beyond those stock blocks break) | passes on 363 of 1,813 windows after the final stage's M9 split (739,398 markers in 18 stock rules, not judged); before it, 46 M9.W.5 markers (4.4 um M9 straps) and no V1.S.3 | build/signoff/dru_top drc, c3736fc; build/signoff/dru_top_drc4, acab707 (fourth pass, flow bd0f49f) |
-| Window read, request port register to input register (fourth pass) | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths, worst stage slack 106.9 ps at SS (third pass 107.2 ps, runs/reports/window_read_third_pass.txt) | `make window-read-report SCRIPT_STAGE=final`, 3842734 |
-| Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: res out setup +21.7 ps at SS, win_rsp hold +1.1 ps at FF (doc/integration.rst, Check against flat timing) | `make handoff` on the engine of 16e2489 and the top of 7691fa9, scripts 76a4ed4, build/handoff/budgets |
-| Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the best routed pair (engine signed off, top not) | `make handoff`, build/handoff, 76a4ed4 |
-| Flat timing of both routed levels | clean | fourth-pass top with the signed-off engine: func SS setup +5.6 ps, hold +25.6 ps (pass); func FF hold -8.9 ps (9.3 ps in all, fail); shift SS pass (hold +23.1 ps); shift FF hold -0.4 ps (fail); worst boundary hold +9.0 ps at FF (into u_engine0). Third pass: hold -33.7 ps at FF | `make flat-timing SCRIPT_STAGE=final`, build/scripts/flat_timing, 3842734 (flow bd0f49f) |
-| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | fourth pass SS 375.3 to 529.5 ps, skew 154.3 ps; FF 260.6 to 393.5 ps, skew 133.0 ps (third 189.9 ps, second 122 ps, first 157.8 ps): missed | `make clock-report SCRIPT_STAGE=final`, 3842734 (flow bd0f49f) |
-| Window read, request port register to input register | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths of the routed top, worst stage slack 146.9 ps at SS | `make window-read-report SCRIPT_STAGE=final`, runs/first-full-pass.rst, dc7fe28 |
-| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern), signed-off engine with the fourth-pass top (third pass: the same) | `make scan-sim SCRIPT_STAGE=final`, 3842734 |
+| Top full sign-off, fifth pass routed | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 26 checks passed; failed: slack and clocks, each on a pending row (hold, port skew) that nothing failed under any more (rows removed), and clocks on clock pin slew at TT (69.3 ps, 2 pins); open: electrical (1 slew pin, 325.1 ps at SS); N/A: frozen, antenna, rebuilt, faults, record | `signoff run signoff/dru_top.toml -j 12 --record`, build/signoff/dru_top, runs/top-fifth-pass.rst, 3a1c8d6 |
+| Top routed ECO | setup kept, slew and clocks repaired, routed clean | fifth pass: 155 L drivers of nets over 300 ps (flow's extraction) swapped to SL, every wire kept, setup +17.6 ps and hold +1.6 ps unchanged; its sign-off not finished at this commit. Fourth pass: buffering ECOs did not converge in the west channel (3,278 violations after 64 passes; 7,096 after one), not kept | `make top-eco -o top-route`, runs/top-fifth-pass.rst, b6db521; runs/top-fourth-eco.rst |
+| Top routed setup and hold, every mode and corner | clean | fifth pass: met everywhere; setup +17.6 ps (SS), hold +1.6 ps (FF, window_bank[10] select to its SRAM's ce_in); 43 slack items, failing only on the stale hold row (fourth pass hold -8.9 ps at FF on 3 endpoints) | build/signoff/dru_top, 3a1c8d6 |
+| Top detailed route, global route | no violation, no overflow | fifth pass: global route overflow 0, no pin over the slew limit on its estimate after the second repair; detailed route 0 violations after 9 passes (60 min, 14 threads), 984,294 um (fourth pass 0 after 7, 982,591 um) | runs/top-fifth-pass.rst, 3a1c8d6 |
+| Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | fifth pass: port skew passes at SS, TT and FF (fourth pass 47.0 ps); clock pin slew 69.3 ps at TT on 2 of 6,417 pins of one issue-clock leaf spread over 70 um (fourth pass 151.9 ps on 8) | build/signoff/dru_top clocks, 3a1c8d6 |
+| Top electrical | clean | fifth pass: 1 slew pin at SS (place12983/Y, 325.1 ps against 320) in func and shift, none at TT and FF (fourth pass 164 at SS, worst 421.5 ps); capacitance and port buffers pass (11 of 13 items) | build/signoff/dru_top electrical, 3a1c8d6 |
+| Top routed timing, flow's own report | clean | fifth pass: setup met at SS (+17.6 ps) and FF; hold met at SS (+28.3 ps) and FF (+1.6 ps); the same after the ECO's swaps | build/dru_top/final_report.txt, runs/top-fifth-pass.rst, 3a1c8d6 and b6db521 |
+| Top LVS, grid, placement, power, bench, gatesim, equivalence and the rest | clean, recorded | fifth pass: lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 (350.7 mW on the workload), bench 15 of 15, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, structure, crossings, mutants, coverage, sdc 20 of 20, constrained 19 of 19, exceptions, corners 11 of 11, parasitics 3 of 3, macros 11 of 11, routing 6 of 6, levels, goals 4 of 4 pass | build/signoff/dru_top, 3a1c8d6 |
+| Top static IR drop | at most 2.0% | fifth pass: VDD 8.76 mV (1.25% of 0.7 V), VSS 9.67 mV (1.38%), passes (fourth pass 1.39%) | build/signoff/dru_top ir, 3a1c8d6 |
+| Top DRC | clean (no rule beyond those stock blocks break) | fifth pass: passes on 363 of 1,813 windows (734,341 markers in 18 stock rules, not judged), with the final stage's M9 split | build/signoff/dru_top drc, 3a1c8d6 |
+| Window read, request port register to input register | at most 6 cycles for every bank | fifth pass: 6 stages on all 48 engine and bank paths, worst stage slack 83.5 ps at SS (fourth pass 106.9 ps) | `make script-checks SCRIPT_STAGE=final` on the fifth pass's routed database, 3a1c8d6 |
+| Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: res out setup +28.0 ps at SS, win_rsp hold +8.4 ps at FF (doc/integration.rst, Check against flat timing) | `make handoff -o engine -o top` on the engine of 16e2489 and the fifth-pass top's ECO database, build/handoff/budgets, b6db521 |
+| Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the best routed pair (engine signed off; the top's fifth pass with its swap-only ECO, not signed off) | `make handoff -o engine -o top`, build/handoff, b6db521 |
+| Flat timing of both routed levels | clean | fifth-pass top with the signed-off engine: func SS setup +10.6 ps, hold +28.3 ps; func FF hold +1.6 ps; shift SS hold +31.3 ps; shift FF hold +1.6 ps: passes in every run (fourth pass: FF hold -8.9 ps) | `make script-checks SCRIPT_STAGE=final`, build/scripts/flat_timing, 3a1c8d6 |
+| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | fifth pass SS 375.9 to 527.8 ps, skew 151.9 ps; FF 259.7 to 393.3 ps, skew 133.6 ps (fourth 154.3 ps, third 189.9 ps, second 122 ps, first 157.8 ps): missed | same run, 3a1c8d6 |
+| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern), signed-off engine with the fifth-pass top | same run, 3a1c8d6 |
 | Engine outline | die at most 24,500 um2 | die 137.862 x 177.660 um (24,493 um2), core 133.5 x 173.3 um at 54.0% start utilization | runs/signoff.csv, fc563c7 |
 | Top outline | die at most 178,800 um2, width over height 1.330 to 1.337 | die 488.16 x 366.12 um (178,725 um2, 1.3333) | runs/signoff.csv, 650b0b2 |
 | Channel between engines on one side | at most 12 um | 6.4 um | runs/top-first-placement.rst, 64ecf3d |
@@ -106,24 +104,30 @@ pass keeps the channels clear for the global placer, balances only on the placem
 registers that res_valid reaches by four buffers. Setup is now met at every corner. The routed ECO was
 tried three times on this database (runs/top-third-eco.rst): twice its incremental route did not converge,
 and the third, which rerouted everything, met hold nearly everywhere but took the channels' port nets round
-the engines; the final stage reads the routed database (`TOP_ROUTED ?= route`).
+the engines. The fourth pass (runs/top-fourth-pass.rst) restarted from that placement with one
+useful-skew buffer and hold repair after the tree, and missed hold, slew, port skew and clock pin slew by
+little; its buffering ECOs crowded the west channel again (runs/top-fourth-eco.rst). The fifth pass
+(runs/top-fifth-pass.rst) mends those at their causes before the route: port buffers within 60 um of their
+ports, leaf clock buffers at their registers, the late port registers' leaves made strongest, slew repair on
+the global route aimed 35% below the limit from the measured ratio of routed to estimated slew, and slew and
+hold repaired again after the timing repair there. The final stage reads the top's swap-only ECO database
+(`TOP_ROUTED ?= eco`).
 
 Open:
 
-- Every row of signoff/pending, all of them the top's, from the full sign-off run of the fourth pass with
-  its M9 split (build/signoff/dru_top, c3736fc): hold at FF (-8.9 ps, 3 endpoints), slew (164 pins at SS),
-  port skew 47.0 ps at SS on the src port registers, clock pin slew 151.9 ps at TT on one decoder leaf
-  wire. DRC, LVS and IR drop pass. The causes (runs/top-fourth-eco.rst): 25 input port nets are driven
-  by the port itself along up to 182 um of engine channel to their buffers beside the logic, SDFHx1 QN
-  nets with five loads, three src leaf buffers reached late through the west channel, and one leaf wire.
-  A routed repair of the port nets crowds the channels (two ECO tries on this pass, three on the third),
-  so the next pass places each port buffer at a bounded distance from its port; the clock and hold misses
-  are cells away from the channels, for a routed ECO of those alone.
-- Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the fourth pass reads
-  154.3 ps at SS and 133.0 ps at FF (second pass 122 ps, the best). Four passes have missed it; the top's
-  own registers spread 375 to 519 ps at SS, so the next step is the top's tree itself.
-- Flat timing fails on the top's hold at FF (-8.9 ps in func, -0.4 ps in shift); scan shift, window
-  read, four-state, level report and the port budget check pass; release 1.0.
+- Every row of signoff/pending, all of them the top's, from the full sign-off run of the fifth pass
+  (build/signoff/dru_top, 3a1c8d6): one slew pin at SS (place12983/Y, 325.1 ps against 320) and two clock
+  pins at TT (69.3 ps against 60, one leaf of the decoder's issue clock whose five registers the tree's
+  clustering spread over 70 um). Hold, port skew, DRC, LVS and IR drop pass. The top's ECO now swaps the L
+  drivers of slow nets to SL, keeping every wire (b6db521); its full sign-off run had not finished at this
+  commit. The two clock pins need a clock buffer beside the far register, a routed ECO of a new cell
+  (runs/top-fifth-pass.rst).
+- Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the fifth pass reads
+  151.9 ps at SS and 133.6 ps at FF (second pass 122 ps, the best). Five passes have missed it; the top's
+  registers and SRAM clock pins spread 375.9 to 510.0 ps at SS in the flow's own report, so the next step
+  is the top's tree itself.
+- Flat timing, scan shift, window read, four-state and the level report pass on the fifth pass's routed
+  database; the clock report fails on the skew above; release 1.0.
 - The engine is about twice the requirements' planned size at every POSITIONS value (runs/positions.rst);
   doc/plan.rst gives the corrected plan of about 63,000 cells.
 - Four top mutants survive; each is equivalent under the interface (runs/top-mutants.rst), and the score
