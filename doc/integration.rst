@@ -609,12 +609,10 @@ item open at the time of writing are below.
    * - ``dru_engine``
      - none
    * - ``dru_top``
-     - Fifth pass: slew on 1 pin at SS (325.1 ps against 320), clock pin
-       slew 69.3 ps at TT on 2 pins of one decoder leaf whose registers
-       are 70 um apart; hold, port skew, DRC, LVS and IR drop pass
-       (runs/top-fifth-pass.rst). The ECO database in the hand-off set
-       swaps the L drivers of 155 slow nets to SL; its own sign-off run
-       had not finished when this was written.
+     - Fifth pass with its swap ECO (the database in the hand-off set):
+       clock pin slew 69.3 ps at TT on 2 pins of one decoder leaf whose
+       registers are 70 um apart; slew, hold, port skew, DRC, LVS and IR
+       drop pass (runs/top-fifth-pass.rst, build/signoff/dru_top_eco5)
    * - Both levels
      - Skew across both levels against 100 ps (clock report: 151.9 ps at
        SS); flat timing of both levels passes

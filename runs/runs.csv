@@ -51,3 +51,4 @@ top-fifth-grt,dru_top,global_route,6.0,0,15.3,0,not run,not recorded,top-fifth-p
 top-fifth-route-final,dru_top,final,17.6,0,1.6,0,0 (router; 9 passes; 60 min),not recorded,top-fifth-pass.rst
 top-fifth-signoff,dru_top,final,17.6,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); 1 slew pin, 2 clock pins open",5647.65 (cell area),top-fifth-pass.rst
 top-fifth-eco-swaps,dru_top,eco,17.6,0,1.6,0,0 (no wire changed; 155 L to SL swaps),not recorded,top-fifth-pass.rst
+top-fifth-eco-signoff,dru_top,final,17.6,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); no slew pin; 2 clock pins open",5647.65 (cell area),top-fifth-pass.rst

@@ -24,7 +24,7 @@ dru_top,exceptions,6
 dru_top,hold_slack_ns,0.001566
 dru_top,max_delays_ns,21.818
 dru_top,period_ns,0.909
-dru_top,power_mw,350.736
+dru_top,power_mw,350.746
 dru_top,setup_slack_ns,0.017642
 dru_top,synth_cells,21554
 dru_top,timed_endpoints,33468

@@ -253,3 +253,36 @@ reads, and moved their L drivers to SL; no swap was taken back for hold
 (worst +1.6 ps at FF before and after). The swaps keep every wire, so the
 final stage streamed the ECO database as routed (``make top-final -o top-eco
 -o abstract``, 248 s): setup +17.6 ps at SS, hold +1.6 ps at FF, as before.
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/dru_top.toml -j 12 --record --out
+build/signoff/dru_top_eco5`` on the swap ECO through the final stage
+(commit b6db521, 6,282 s)::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/slew/*: nothing fails under the pending row dru_top:electrical:slew/*: remove the row
+    PASS  slack        42 of 42 items passed
+    OPEN  clocks       8 of 10 items passed
+            fail slew/func/TT: 69.31 ps (at most 60), u_packet_decoder.issue_descriptor[35]$_DFF_P_/CLK; 2 of 6417 pins over
+            fail slew/shift/TT: 69.31 ps (at most 60), u_packet_decoder.issue_descriptor[35]$_DFF_P_/CLK; 2 of 6417 pins over
+    PASS  drc, lvs, ir, power, routing, macros, placement, parasitics, corners, grid, levels, goals and the rest
+    SIGNOFF FAIL dru_top (not signed off): 27 passed; failed: electrical; open: clocks;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+The swaps cleared the last slew pin; electrical fails only on its pending
+row, which is removed, so this database's one open item is the clock pin
+slew of two registers on one issue-clock leaf. Figures as on the routed
+database (setup +17.6 ps, hold +1.6 ps, IR 1.25% VDD and 1.38% VSS, DRC on
+363 of 1,813 windows), power 350.7 mW.
+
+Open after this pass
+--------------------
+
+- Clock pin slew at TT: 69.3 ps on 2 pins against 60. The leaf's five
+  registers lie 70 um apart; a clock buffer beside issue_descriptor[35] (a
+  routed ECO of one cell) or sink clustering by distance at the tree stage
+  would mend it. Neither was run in this pass.
+- Skew across both levels (S7): 151.9 ps at SS against 100; unchanged by
+  this pass.

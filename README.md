@@ -16,11 +16,13 @@ buffers held within 60 um of their ports, leaf clock buffers moved to their regi
 registers' leaves made strongest, and slew and hold repaired on the global route, routed clean, with the
 final stage's M9 split. A full `signoff run` on it (build/signoff/dru_top, commit 3a1c8d6 and its records)
 passes 26 checks: DRC beyond the stock rules, LVS, IR drop (1.38% worst rail), setup and hold in every mode
-and corner, port skew, the grid, the bench, gatesim, equivalence and the rest. Open: one slew pin at SS
-(325.1 ps against 320) and two clock pins at TT (69.3 ps against 60), in signoff/pending; slack and clocks
+and corner, port skew, the grid, the bench, gatesim, equivalence and the rest. That run left open one slew pin
+at SS (325.1 ps against 320) and two clock pins at TT (69.3 ps against 60); slack and clocks
 read FAIL in that run only on their pending rows for hold and port skew, which it cleared and which are now
 removed. The top's ECO swaps the L drivers of 155 slow nets to SL and keeps every wire (commit b6db521); a
-full `signoff run` of that database (build/signoff/dru_top_eco5) had not finished at this commit. Flat
+full `signoff run` of that database (build/signoff/dru_top_eco5, b6db521) passes 27 checks, slew among them
+(its pending row is now removed), and leaves one item open: clock pin slew at TT on two registers (69.3 ps
+against 60). Flat
 timing of the routed pair passes in both modes at SS and FF; the 100 ps skew limit across both levels is
 still missed (151.9 ps at SS).
 RTL is frozen at commit b7136c9.
@@ -58,11 +60,12 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Engine power at 1.1 GHz, workload | recorded | 62.9 mW | runs/signoff.csv, 16e2489 |
 | Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,721 um2 | runs/signoff.csv, 16e2489 |
 | Top full sign-off, fifth pass routed | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 26 checks passed; failed: slack and clocks, each on a pending row (hold, port skew) that nothing failed under any more (rows removed), and clocks on clock pin slew at TT (69.3 ps, 2 pins); open: electrical (1 slew pin, 325.1 ps at SS); N/A: frozen, antenna, rebuilt, faults, record | `signoff run signoff/dru_top.toml -j 12 --record`, build/signoff/dru_top, runs/top-fifth-pass.rst, 3a1c8d6 |
-| Top routed ECO | setup kept, slew and clocks repaired, routed clean | fifth pass: 155 L drivers of nets over 300 ps (flow's extraction) swapped to SL, every wire kept, setup +17.6 ps and hold +1.6 ps unchanged; its sign-off not finished at this commit. Fourth pass: buffering ECOs did not converge in the west channel (3,278 violations after 64 passes; 7,096 after one), not kept | `make top-eco -o top-route`, runs/top-fifth-pass.rst, b6db521; runs/top-fourth-eco.rst |
+| Top full sign-off, fifth pass with its swap ECO | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 27 checks passed; failed: electrical, only on its pending slew row (now removed); open: clocks (clock pin slew 69.3 ps at TT on 2 of 6,417 pins) | `signoff run signoff/dru_top.toml -j 12 --record --out build/signoff/dru_top_eco5`, runs/top-fifth-pass.rst, b6db521 |
+| Top routed ECO | setup kept, slew and clocks repaired, routed clean | fifth pass: 155 L drivers of nets over 300 ps (flow's extraction) swapped to SL, every wire kept, setup +17.6 ps and hold +1.6 ps unchanged; its full sign-off passes 27 checks, open only on 2 clock pins (build/signoff/dru_top_eco5). Fourth pass: buffering ECOs did not converge in the west channel (3,278 violations after 64 passes; 7,096 after one), not kept | `make top-eco -o top-route`, runs/top-fifth-pass.rst, b6db521; runs/top-fourth-eco.rst |
 | Top routed setup and hold, every mode and corner | clean | fifth pass: met everywhere; setup +17.6 ps (SS), hold +1.6 ps (FF, window_bank[10] select to its SRAM's ce_in); 43 slack items, failing only on the stale hold row (fourth pass hold -8.9 ps at FF on 3 endpoints) | build/signoff/dru_top, 3a1c8d6 |
 | Top detailed route, global route | no violation, no overflow | fifth pass: global route overflow 0, no pin over the slew limit on its estimate after the second repair; detailed route 0 violations after 9 passes (60 min, 14 threads), 984,294 um (fourth pass 0 after 7, 982,591 um) | runs/top-fifth-pass.rst, 3a1c8d6 |
 | Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | fifth pass: port skew passes at SS, TT and FF (fourth pass 47.0 ps); clock pin slew 69.3 ps at TT on 2 of 6,417 pins of one issue-clock leaf spread over 70 um (fourth pass 151.9 ps on 8) | build/signoff/dru_top clocks, 3a1c8d6 |
-| Top electrical | clean | fifth pass: 1 slew pin at SS (place12983/Y, 325.1 ps against 320) in func and shift, none at TT and FF (fourth pass 164 at SS, worst 421.5 ps); capacitance and port buffers pass (11 of 13 items) | build/signoff/dru_top electrical, 3a1c8d6 |
+| Top electrical | clean | fifth pass with its swap ECO: passes (no slew pin; the check fails only on its removed pending row); routed before the ECO: 1 slew pin at SS (place12983/Y, 325.1 ps against 320), fourth pass 164 (worst 421.5 ps) | build/signoff/dru_top_eco5, b6db521; build/signoff/dru_top, 3a1c8d6 |
 | Top routed timing, flow's own report | clean | fifth pass: setup met at SS (+17.6 ps) and FF; hold met at SS (+28.3 ps) and FF (+1.6 ps); the same after the ECO's swaps | build/dru_top/final_report.txt, runs/top-fifth-pass.rst, 3a1c8d6 and b6db521 |
 | Top LVS, grid, placement, power, bench, gatesim, equivalence and the rest | clean, recorded | fifth pass: lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 (350.7 mW on the workload), bench 15 of 15, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, structure, crossings, mutants, coverage, sdc 20 of 20, constrained 19 of 19, exceptions, corners 11 of 11, parasitics 3 of 3, macros 11 of 11, routing 6 of 6, levels, goals 4 of 4 pass | build/signoff/dru_top, 3a1c8d6 |
 | Top static IR drop | at most 2.0% | fifth pass: VDD 8.76 mV (1.25% of 0.7 V), VSS 9.67 mV (1.38%), passes (fourth pass 1.39%) | build/signoff/dru_top ir, 3a1c8d6 |
@@ -116,11 +119,10 @@ hold repaired again after the timing repair there. The final stage reads the top
 Open:
 
 - Every row of signoff/pending, all of them the top's, from the full sign-off run of the fifth pass
-  (build/signoff/dru_top, 3a1c8d6): one slew pin at SS (place12983/Y, 325.1 ps against 320) and two clock
-  pins at TT (69.3 ps against 60, one leaf of the decoder's issue clock whose five registers the tree's
+  (build/signoff/dru_top, 3a1c8d6): two clock pins at TT (69.3 ps against 60, one leaf of the decoder's issue clock whose five registers the tree's
   clustering spread over 70 um). Hold, port skew, DRC, LVS and IR drop pass. The top's ECO now swaps the L
-  drivers of slow nets to SL, keeping every wire (b6db521); its full sign-off run had not finished at this
-  commit. The two clock pins need a clock buffer beside the far register, a routed ECO of a new cell
+  drivers of slow nets to SL, keeping every wire (b6db521), and its full sign-off run
+  (build/signoff/dru_top_eco5) clears the slew pin: the clock pins are that database's one open item. They need a clock buffer beside the far register, a routed ECO of a new cell
   (runs/top-fifth-pass.rst).
 - Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the fifth pass reads
   151.9 ps at SS and 133.6 ps at FF (second pass 122 ps, the best). Five passes have missed it; the top's
