@@ -49,13 +49,15 @@ KIT_GDS := $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 
 # The final stage takes the ECO's database: the engine's second round
 # (its first round's reroute left -12.5 ps of setup and -6.1 ps of hold on
-# the extracted wires). The top takes its ECO, which since the fifth pass
-# only swaps L drivers of slow nets to SL and keeps every wire
-# (runs/top-fifth-pass.rst); the third and fourth passes' buffering ECOs
+# the extracted wires). The top takes its second ECO round: the first
+# only swaps L drivers of slow nets to SL and keeps every wire, the second
+# gives clock pins over the slew limit a clock buffer of their own and
+# routes only those nets (flow/settings/dru_top.eco2.tcl,
+# runs/top-fifth-pass.rst); the third and fourth passes' buffering ECOs
 # did not converge in the engine channels (runs/top-third-eco.rst,
 # runs/top-fourth-eco.rst).
 ENGINE_ROUTED ?= eco2
-TOP_ROUTED ?= eco
+TOP_ROUTED ?= eco2
 
 # Stages of one level: $(1) is the level, $(2) its short name, $(3) the target
 # that makes the views of the levels below it, $(4) those views, $(5) their GDS,
@@ -109,9 +111,10 @@ $(2)-eco: $(2)-route
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=route $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) $$(OPENROAD) flow/eco.tcl'
 
-# A second ECO round on the first round's database, with its own extraction.
+# A second ECO round on the first round's database, with its own extraction
+# and the level's flow/settings/LEVEL.eco2.tcl where that exists.
 $(2)-eco2: $(2)-eco
-	@$$(STAGE) $(1) eco2 build/$(1)/eco.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl \
+	@$$(STAGE) $(1) eco2 build/$(1)/eco.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl $(wildcard flow/settings/$(1).eco2.tcl) \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=eco $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco ECO_NAME=eco2 $$(OPENROAD) flow/eco.tcl'
 

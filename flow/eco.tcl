@@ -5,9 +5,18 @@ source flow/load.tcl
 source flow/settings/$level.route.tcl
 # A second round reads the first round's database: ECO_SOURCE names the
 # database read, ECO_NAME the one written and the prefix of its files and
-# cells.
+# cells. A round's own settings, where a level has them, come after the
+# level's route settings and override them (flow/settings/LEVEL.ECO_NAME.tcl).
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+if {[file exists flow/settings/$level.$eco_name.tcl]} {
+  source flow/settings/$level.$eco_name.tcl
+}
+# eco_repair 0 leaves out buffer, sizing and hold repair and the extracted
+# slew buffers, so that a round makes only the edits its settings name.
+if {![info exists eco_repair]} {
+  set eco_repair 1
+}
 read_db $build/$eco_source.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
@@ -484,76 +493,80 @@ if {$eco_buffer_repair} {
   }
 
 
-  repair_design -slew_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
-  # Levels that name eco_hold_cells free those delay cells for hold repair
-  # alone: the platform bars every *xp* cell, the hold buffers HB1xp67 to
-  # HB4xp67 with them, and the top's first routed ECO took 1,593 buffers for
-  # 748 endpoints.
-  if {[info exists eco_hold_cells]} {
-    unset_dont_use [get_lib_cells $eco_hold_cells]
-  }
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-  if {[info exists eco_hold_cells]} {
-    set_dont_use [get_lib_cells $eco_hold_cells]
-  }
+  if {$eco_repair} {
+    repair_design -slew_margin $eco_slew_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    # Levels that name eco_hold_cells free those delay cells for hold repair
+    # alone: the platform bars every *xp* cell, the hold buffers HB1xp67 to
+    # HB4xp67 with them, and the top's first routed ECO took 1,593 buffers for
+    # 748 endpoints.
+    if {[info exists eco_hold_cells]} {
+      unset_dont_use [get_lib_cells $eco_hold_cells]
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    if {[info exists eco_hold_cells]} {
+      set_dont_use [get_lib_cells $eco_hold_cells]
+    }
 
-  # slew on the extracted wires
-  # repair_design judges slew on its own wire estimate, which missed the
-  # detours of routed select nets in the engine's patch buffer (13 pins at up
-  # to 353 ps against 320 on the extracted wires). Loads still over the limit
-  # get a buffer of their own, placed at their centre.
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set slew_report [utl::teeStringEnd]
-  set slow_loads {}
-  set slew_lines [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report]
-  # A violator line that the pattern does not read stops the stage.
-  set violated_lines [regexp -all -line {\(VIOLATED\)} $slew_report]
-  if {$violated_lines != [llength $slew_lines] / 2} {
-    error "eco: $violated_lines slew violator lines, [expr {[llength $slew_lines] / 2}] of them read"
+    # slew on the extracted wires
+    # repair_design judges slew on its own wire estimate, which missed the
+    # detours of routed select nets in the engine's patch buffer (13 pins at up
+    # to 353 ps against 320 on the extracted wires). Loads still over the limit
+    # get a buffer of their own, placed at their centre.
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set slew_report [utl::teeStringEnd]
+    set slow_loads {}
+    set slew_lines [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report]
+    # A violator line that the pattern does not read stops the stage.
+    set violated_lines [regexp -all -line {\(VIOLATED\)} $slew_report]
+    if {$violated_lines != [llength $slew_lines] / 2} {
+      error "eco: $violated_lines slew violator lines, [expr {[llength $slew_lines] / 2}] of them read"
+    }
+    foreach {line pin} $slew_lines {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict lappend slow_loads [[$iterm getNet] getName] $iterm
+      }
+    }
+    set slew_master [[ord::get_db] findMaster $eco_slew_buffer]
+    set slew_buffers 0
+    dict for {name loads} $slow_loads {
+      set net [$block findNet $name]
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set x [expr {$x / [llength $loads]}]
+      set y [expr {$y / [llength $loads]}]
+      # Levels that set eco_slew_buffer_midway put the buffer halfway between the
+      # net's driver and its slow loads: where the wire, not the loads, gives the
+      # slew, a buffer at the loads reads the same slew at its own input.
+      set driver [eco_net_driver $net]
+      if {[info exists eco_slew_buffer_midway] && $eco_slew_buffer_midway && $driver ne ""} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+      incr slew_buffers
+      set buffer [odb::dbInst_create $block $slew_master ${eco_name}_slew_buffer_$slew_buffers]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${eco_name}_slew_net_$slew_buffers]
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+    }
+    puts "eco: [dict size $slow_loads] nets over the slew limit on extracted wires, $slew_buffers buffers"
+  } else {
+    puts "eco: no repair in this round (eco_repair 0)"
   }
-  foreach {line pin} $slew_lines {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      dict lappend slow_loads [[$iterm getNet] getName] $iterm
-    }
-  }
-  set slew_master [[ord::get_db] findMaster $eco_slew_buffer]
-  set slew_buffers 0
-  dict for {name loads} $slow_loads {
-    set net [$block findNet $name]
-    set x 0
-    set y 0
-    foreach load $loads {
-      lassign [$load getAvgXY] found load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-    }
-    set x [expr {$x / [llength $loads]}]
-    set y [expr {$y / [llength $loads]}]
-    # Levels that set eco_slew_buffer_midway put the buffer halfway between the
-    # net's driver and its slow loads: where the wire, not the loads, gives the
-    # slew, a buffer at the loads reads the same slew at its own input.
-    set driver [eco_net_driver $net]
-    if {[info exists eco_slew_buffer_midway] && $eco_slew_buffer_midway && $driver ne ""} {
-      lassign [$driver getAvgXY] found driver_x driver_y
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
-    incr slew_buffers
-    set buffer [odb::dbInst_create $block $slew_master ${eco_name}_slew_buffer_$slew_buffers]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${eco_name}_slew_net_$slew_buffers]
-    foreach load $loads {
-      $load disconnect
-      $load connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-  }
-  puts "eco: [dict size $slow_loads] nets over the slew limit on extracted wires, $slew_buffers buffers"
 
   # legalize
   # Only new and resized cells may move. Every other placed cell is locked
