@@ -7,6 +7,25 @@ SHELL := /bin/bash
 CPUS ?= 0-7
 THREADS ?= 8
 export CPUS THREADS
+
+# A stage's result can follow its thread count (placement and routing split
+# the die among their threads), so the stages of a level keep the counts of
+# the runs that the records name: every engine stage at THREADS (8,
+# runs/engine-third-pass.rst), the top's floorplan to global placement at
+# 10, its placement and tree at 8 and every stage from the global route on
+# at 14 (runs/top-fourth-pass.rst, runs/top-fifth-pass.rst). Give CPUS 14
+# cores for the top. THREADS_LEVEL_STAGE overrides one stage; the count is
+# no input of the stage's stamp.
+THREADS_dru_top_floorplan ?= 10
+THREADS_dru_top_pdn ?= 10
+THREADS_dru_top_global_place ?= 10
+THREADS_dru_top_place ?= 8
+THREADS_dru_top_cts ?= 8
+THREADS_dru_top_global_route ?= 14
+THREADS_dru_top_route ?= 14
+THREADS_dru_top_eco ?= 14
+THREADS_dru_top_eco2 ?= 14
+THREADS_dru_top_final ?= 14
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
@@ -65,61 +84,61 @@ TOP_ROUTED ?= eco2
 # the stage whose database the final stage takes.
 define stages
 $(2)-synth: libs
-	@$$(STAGE) $(1) synth $$(SYNTH_RTL) flow/synth.tcl flow/kit.tcl flow/dru_clock_gate.v \
+	@STAGE_THREADS=$$(THREADS_$(1)_synth) $$(STAGE) $(1) synth $$(SYNTH_RTL) flow/synth.tcl flow/kit.tcl flow/dru_clock_gate.v \
 	  flow/settings/$(1).tcl -- \
 	  env LEVEL=$(1) OUT_DIR=build/$(1) RTL_FILES="$$(SYNTH_RTL)" $$(YOSYS) flow/synth.tcl
 
 $(2)-floorplan: $(2)-synth $(3)
-	@$$(STAGE) $(1) floorplan build/$(1)/synth.v flow/floorplan.tcl flow/$(1).macros.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_floorplan) $$(STAGE) $(1) floorplan build/$(1)/synth.v flow/floorplan.tcl flow/$(1).macros.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/floorplan.tcl
 
 $(2)-pdn: $(2)-floorplan
-	@$$(STAGE) $(1) pdn build/$(1)/floorplan.odb flow/pdn.tcl flow/$(1).grid.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_pdn) $$(STAGE) $(1) pdn build/$(1)/floorplan.odb flow/pdn.tcl flow/$(1).grid.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/pdn.tcl
 
 $(2)-global-place: $(2)-pdn
-	@$$(STAGE) $(1) global_place build/$(1)/pdn.odb flow/global_place.tcl flow/checks.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_global_place) $$(STAGE) $(1) global_place build/$(1)/pdn.odb flow/global_place.tcl flow/checks.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/global_place.tcl
 
 $(2)-place: $(2)-global-place
-	@$$(STAGE) $(1) place build/$(1)/global_place.odb flow/place.tcl flow/report.tcl flow/checks.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_place) $$(STAGE) $(1) place build/$(1)/global_place.odb flow/place.tcl flow/report.tcl flow/checks.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/place.tcl
 
 $(2)-cts: $(2)-place
-	@$$(STAGE) $(1) cts build/$(1)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/checks.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_cts) $$(STAGE) $(1) cts build/$(1)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/checks.tcl \
 	  $$(wildcard flow/$(1).clock_sinks.tcl flow/$(1).clock.tcl) \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/cts.tcl
 
 $(2)-global-route: $(2)-cts
-	@$$(STAGE) $(1) global_route build/$(1)/cts.odb flow/clock_route_balance.tcl flow/clock_balance.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_global_route) $$(STAGE) $(1) global_route build/$(1)/cts.odb flow/clock_route_balance.tcl flow/clock_balance.tcl \
 	  flow/global_route.tcl flow/timing_report.tcl flow/checks.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) $$(OPENROAD) flow/clock_route_balance.tcl && env LEVEL=$(1) $$(OPENROAD) flow/global_route.tcl'
 
 $(2)-route: $(2)-global-route
-	@$$(STAGE) $(1) route build/$(1)/global_route.odb flow/route.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_route) $$(STAGE) $(1) route build/$(1)/global_route.odb flow/route.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/route.tcl
 
 $(2)-eco: $(2)-route
-	@$$(STAGE) $(1) eco build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_eco) $$(STAGE) $(1) eco build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=route $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) $$(OPENROAD) flow/eco.tcl'
 
 # A second ECO round on the first round's database, with its own extraction
 # and the level's flow/settings/LEVEL.eco2.tcl where that exists.
 $(2)-eco2: $(2)-eco
-	@$$(STAGE) $(1) eco2 build/$(1)/eco.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl $(wildcard flow/settings/$(1).eco2.tcl) \
+	@STAGE_THREADS=$$(THREADS_$(1)_eco2) $$(STAGE) $(1) eco2 build/$(1)/eco.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl $(wildcard flow/settings/$(1).eco2.tcl) \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=eco $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco ECO_NAME=eco2 $$(OPENROAD) flow/eco.tcl'
 
 $(2)-final: $(2)-$(7)
-	@$$(STAGE) $(1) final build/$(1)/$(7).odb flow/final.tcl flow/grid_width.tcl $(wildcard flow/settings/$(1).final.tcl) flow/timing_report.tcl flow/gds.sh \
+	@STAGE_THREADS=$$(THREADS_$(1)_final) $$(STAGE) $(1) final build/$(1)/$(7).odb flow/final.tcl flow/grid_width.tcl $(wildcard flow/settings/$(1).final.tcl) flow/timing_report.tcl flow/gds.sh \
 	  $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) $(5) -- \
 	  bash -c 'env LEVEL=$(1) ROUTED=$(7) $$(OPENROAD) flow/final.tcl && flow/gds.sh $(1) "$$(KIT_LEFS) $(filter %.lef,$(4))" "$$(KIT_GDS) $(5)"$(6)'
 endef

@@ -14,6 +14,11 @@ while [ "$1" != "--" ]; do
 done
 shift
 
+# STAGE_THREADS, where the Makefile gives one, is this stage's thread count.
+if [ -n "${STAGE_THREADS:-}" ]; then
+  export THREADS=$STAGE_THREADS
+fi
+
 folder=build/$level
 mkdir -p "$folder/logs"
 stamp=$folder/$stage.stamp
