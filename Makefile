@@ -9,13 +9,18 @@ THREADS ?= 8
 export CPUS THREADS
 
 # A stage's result can follow its thread count (placement and routing split
-# the die among their threads), so the stages of a level keep the counts of
-# the runs that the records name: every engine stage at THREADS (8,
-# runs/engine-third-pass.rst), the top's floorplan to global placement at
-# 10, its placement and tree at 8 and every stage from the global route on
-# at 14 (runs/top-fourth-pass.rst, runs/top-fifth-pass.rst). Give CPUS 14
-# cores for the top. THREADS_LEVEL_STAGE overrides one stage; the count is
-# no input of the stage's stamp.
+# the die among their threads), so the stages of a level keep the counts
+# that the logs of the recorded databases show: the engine's stages at
+# THREADS (8) up to its first ECO round, its second round, final stage and
+# views at 5 (runs/engine-third-pass.rst); the top's floorplan to global
+# placement at 10, its placement and tree at 8, its swap ECO at 3 and every
+# other stage from the global route on at 14 (runs/top-fourth-pass.rst,
+# runs/top-fifth-pass.rst). Give CPUS 14 cores for the top.
+# THREADS_LEVEL_STAGE overrides one stage; the count is no input of the
+# stage's stamp.
+THREADS_dru_engine_eco2 ?= 5
+THREADS_dru_engine_final ?= 5
+THREADS_dru_engine_abstract ?= 5
 THREADS_dru_top_floorplan ?= 10
 THREADS_dru_top_pdn ?= 10
 THREADS_dru_top_global_place ?= 10
@@ -23,7 +28,7 @@ THREADS_dru_top_place ?= 8
 THREADS_dru_top_cts ?= 8
 THREADS_dru_top_global_route ?= 14
 THREADS_dru_top_route ?= 14
-THREADS_dru_top_eco ?= 14
+THREADS_dru_top_eco ?= 3
 THREADS_dru_top_eco2 ?= 14
 THREADS_dru_top_final ?= 14
 export FLOW_HOME ?= /opt/orfs/flow
@@ -162,7 +167,7 @@ $(eval $(call stages,dru_top,top,$(ENGINE_ABSTRACT),$(ENGINE_VIEWS),$(ENGINE_GDS
 # and one Liberty view for each corner, each from a session of its own
 abstract: engine-final
 	@rm -f build/dru_engine/abstract_early.stamp
-	@$(STAGE) dru_engine abstract build/dru_engine/final.odb build/dru_engine/final.spef flow/abstract.tcl $(COMMON) \
+	@STAGE_THREADS=$(THREADS_dru_engine_abstract) $(STAGE) dru_engine abstract build/dru_engine/final.odb build/dru_engine/final.spef flow/abstract.tcl $(COMMON) \
 	  flow/settings/dru_engine.tcl constraints/dru_engine.func.sdc -- \
 	  bash -c 'for corner in SS TT FF; do env LEVEL=dru_engine CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done'
 

@@ -140,7 +140,9 @@ Rebuild on a new machine, with a second ECO round
 The machine was replaced before the second and third buffer ECOs of the
 pass were recorded, and the build folder went with it. The engine was built
 again from a clean build folder with the flow of commit 46367de (the ECO's
-slew step on extracted wires added), ``CPUS=0-7 THREADS=8``. Its clock tree
+slew step on extracted wires added), ``CPUS=0-7 THREADS=8`` (the second
+ECO round, the final stage and the views ran at 5 threads, as their logs
+show; the Makefile keeps these counts). Its clock tree
 stage repeated the pass's balance line for line (sinks 350.9 to 373.9 ps,
 119 buffers). The flow changed later in the session only where this engine
 does not reach: the top's settings, and a rule in flow/clock_balance.tcl
