@@ -488,7 +488,7 @@ in the engine channels were rerouted round the engines). The fourth pass
 delay buffer, and each engine output whose load lies over 30 um away and
 whose setup is short buffered at the pin (10 outputs; 4 on the fifth
 pass). The hand-off set in build/handoff is made from the fifth pass's
-ECO database (runs/top-fifth-pass.rst, commit b6db521), with the final
+second ECO round (runs/top-fifth-pass.rst, commit 876d8d4), with the final
 stage's M9 split.
 
 Note that the clock reports of the routed levels have measured more than
@@ -515,10 +515,11 @@ with the run and commit named above it. A group passes when both slacks are
 at least 0.
 
 The table below comes from ``scripts/budget_check.tcl``, run for func and
-shift at SS and FF by ``make handoff`` (build/handoff/budgets, 2026-12-25,
-commit b6db521) on the netlists and extraction of the final databases:
-the engine of commit 16e2489 (signed off) and the top's fifth pass with
-its swap-only ECO (runs/top-fifth-pass.rst), which is not signed off. The
+shift at SS and FF by ``make handoff -o engine -o top`` (build/handoff/budgets,
+2026-12-26, commit 876d8d4) on the netlists and extraction of the final
+databases: the engine of commit 16e2489 and the top's fifth pass after its
+two ECO rounds, the L to SL swaps and the two clock pin buffers
+(runs/top-fifth-pass.rst). The
 script's budget column is the outside delay of the engine's constraints
 (409 ps in ``func``, 273 ps for the scan ports); what the top may spend of
 it after the clock offset is in the setup table above. In the script's
@@ -528,7 +529,7 @@ figures of ``func``, the scan rows aside (scan input hold 315.3 ps at SS,
 192.7 ps at FF). The same check passed on the fourth pass's routed top
 (result group +11.8 ps, ``win_rsp`` hold +9.0 ps).
 
-.. list-table:: Engine boundary against flat timing in ``func``, engine of 16e2489 with the fifth-pass top
+.. list-table:: Engine boundary against flat timing in ``func``, engine of 16e2489 with the fifth-pass top after both ECO rounds
    :header-rows: 1
 
    * - Group
@@ -558,7 +559,7 @@ figures of ``func``, the scan rows aside (scan input hold 315.3 ps at SS,
      - pass
    * - ``src_*`` in
      - 409 ps
-     - 70.2 ps
+     - 70.1 ps
      - 51.3 ps
      - pass
    * - ``res_*`` out
@@ -583,8 +584,8 @@ figures of ``func``, the scan rows aside (scan input hold 315.3 ps at SS,
      - pass
    * - ``scan_out`` out
      - 273 ps
-     - 91.2 ps
-     - 112.3 ps
+     - 90.9 ps
+     - 112.5 ps
      - pass
 
 The result group's setup slack (28.0 ps, ``u_engine2`` res_valid into
@@ -609,10 +610,12 @@ item open at the time of writing are below.
    * - ``dru_engine``
      - none
    * - ``dru_top``
-     - Fifth pass with its swap ECO (the database in the hand-off set):
-       clock pin slew 69.3 ps at TT on 2 pins of one decoder leaf whose
-       registers are 70 um apart; slew, hold, port skew, DRC, LVS and IR
-       drop pass (runs/top-fifth-pass.rst, build/signoff/dru_top_eco5)
+     - Fifth pass after both ECO rounds (the database in the hand-off set):
+       ``signoff/pending`` is empty. The full sign-off run on this database
+       (build/signoff/dru_top_eco2, commit 876d8d4) passed 28 checks, clock
+       pin slew, slew, hold, port skew, DRC, LVS and IR drop among them, and
+       failed only on two pending rows for clock pin slew that nothing
+       failed under any more, since removed (runs/top-fifth-pass.rst)
    * - Both levels
      - Skew across both levels against 100 ps (clock report: 151.9 ps at
        SS); flat timing of both levels passes

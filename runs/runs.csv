@@ -52,3 +52,5 @@ top-fifth-route-final,dru_top,final,17.6,0,1.6,0,0 (router; 9 passes; 60 min),no
 top-fifth-signoff,dru_top,final,17.6,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); 1 slew pin, 2 clock pins open",5647.65 (cell area),top-fifth-pass.rst
 top-fifth-eco-swaps,dru_top,eco,17.6,0,1.6,0,0 (no wire changed; 155 L to SL swaps),not recorded,top-fifth-pass.rst
 top-fifth-eco-signoff,dru_top,final,17.6,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); no slew pin; 2 clock pins open",5647.65 (cell area),top-fifth-pass.rst
+top-fifth-eco2,dru_top,eco2,17.7,0,1.6,0,"0 (2 clock buffers, 4 nets changed, 37,772 of 37,772 unchanged nets kept their wires)",not recorded,top-fifth-pass.rst
+top-fifth-eco2-signoff,dru_top,final,17.7,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); clock pins pass; clocks failed only on its 2 stale pending rows",5648 (cell area),top-fifth-pass.rst

@@ -277,12 +277,82 @@ slew of two registers on one issue-clock leaf. Figures as on the routed
 database (setup +17.6 ps, hold +1.6 ps, IR 1.25% VDD and 1.38% VSS, DRC on
 363 of 1,813 windows), power 350.7 mW.
 
+Second ECO round: clock pin buffers
+-----------------------------------
+
+Cause. Read in a session on the swap ECO's final database with sign-off's
+TT extraction (build/signoff/dru_top_eco5/parasitics/TT.spef): the two pins
+over 60 ps are on two leaves, not one. issue_descriptor[35] (69.3 ps) is
+the far load of ``clknet_4_12__leaf_u_packet_decoder.issue_clock``, whose
+BUFx16f at (175.1, 171.0) um read 15.1 ps at its own output and 16.5 to
+25.3 ps at its four other registers; the router took the wire to the
+register at (212.9, 173.7) round a detour down to y = 140 um and back
+through M2 to M7. Neither a larger leaf buffer nor its SL twin mends it
+(BUFx24 SL: 68.6 ps at the pin), since the slew is the wire's. The second
+pin is load_pair[0] of the window loader (61.8 ps), far load of
+``clknet_2_1__leaf_u_window_loader.request_clock``. Both registers had over
+50 ps of setup and hold slack at every pin at SS and FF, and no leaf of
+their own gated clocks lies nearer to them, so each gets a clock buffer of
+its own beside it.
+
+Change (876d8d4). flow/eco.tcl takes a round's own settings from
+flow/settings/LEVEL.ECO_NAME.tcl and, with ``eco_repair 0``, leaves out the
+buffer, sizing and hold repair, so that a round makes only the edits its
+settings name. The top's second round (flow/settings/dru_top.eco2.tcl)
+makes no swaps and gives every register clock pin over 55 ps at SS or FF on
+the flow's extraction a BUFx8 SL at the register; the final stage takes it
+(``TOP_ROUTED ?= eco2``).
+
+``make top-eco2 -o top-eco`` (CPUS=0-13 THREADS=14, 2,689 s with the
+extraction of the first round's database)::
+
+    eco: 1 clock pins of clknet_4_12__leaf_u_packet_decoder.issue_clock over 55 ps, on a buffer of their own
+    eco: 1 clock pins of clknet_2_1__leaf_u_window_loader.request_clock over 55 ps, on a buffer of their own
+    eco: 2 new and 0 resized cells legalized
+    eco: 4 nets changed, wires taken off 2
+    detailed route: 30, 2, 1, 0 violations in four passes (35 min, the first pass over the whole die 17 min)
+    eco: 37772 of 37772 unchanged nets kept their wires, 2 of 37774 routed nets lost them
+
+The round's own closing report judges the rerouted leaf nets on the
+placement estimate and read hold -19.3 ps at FF on load_pair[3] to
+fill_done_pair[3]; the final stage's extraction of the routed wires reads
++4.1 ps on that path. ``make top-final -o top-eco2 -o abstract`` (232 s):
+setup +17.7 ps at SS, hold +1.6 ps at FF (window_bank[10] select to its
+SRAM's ce_in, as before); no register clock pin over 45 ps at TT on the
+flow's extraction.
+
+Sign-off of the second ECO round
+--------------------------------
+
+``signoff run signoff/dru_top.toml -j 12 --record --out
+build/signoff/dru_top_eco2`` (commit 876d8d4, 8,733 s beside a clean
+rebuild of the engine, so slower than before)::
+
+    FAIL  clocks       10 of 12 items passed
+            fail pending/slew/func/TT: nothing fails under the pending row dru_top:clocks:slew/func/TT: remove the row
+            fail pending/slew/shift/TT: nothing fails under the pending row dru_top:clocks:slew/shift/TT: remove the row
+    PASS  electrical 13 of 13, slack 42 of 42, lvs 7 of 7, drc 3 of 3, ir 2 of 2, routing 6 of 6, and the rest
+    SIGNOFF FAIL dru_top (not signed off): 28 passed; failed: clocks;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+Clock pin slew now passes at TT in both modes; clocks failed only on its two
+pending rows, which were removed (6f243fb), leaving signoff/pending empty.
+Figures: setup +17.7 ps, hold +1.6 ps, power 350.75 mW, wire 984,238 um
+(runs/signoff.csv).
+
+The project's scripts on this routed pair (``make script-checks
+SCRIPT_STAGE=final`` on CPUS=12-14, commit 876d8d4): four-state, scan
+shift (4 of 4 engine chains, 16 of 16 top chains), flat timing (func SS
+setup +10.8 ps and hold +27.8 ps, func FF hold +1.6 ps, shift SS hold
++31.3 ps, shift FF hold +1.6 ps), window read (48 reads within 6 stages,
+worst stage +83.5 ps) and the level report pass; the clock report fails on
+skew alone (SS 375.9 to 527.8 ps, 151.9 ps; FF 259.7 to 393.3 ps,
+133.6 ps).
+
 Open after this pass
 --------------------
 
-- Clock pin slew at TT: 69.3 ps on 2 pins against 60. The leaf's five
-  registers lie 70 um apart; a clock buffer beside issue_descriptor[35] (a
-  routed ECO of one cell) or sink clustering by distance at the tree stage
-  would mend it. Neither was run in this pass.
 - Skew across both levels (S7): 151.9 ps at SS against 100; unchanged by
-  this pass.
+  this pass and its ECO rounds. Five passes have missed it (best 122 ps,
+  second pass); the top's tree is the next step.
+- ``make signoff`` from a clean checkout (runs/clean-rebuild.rst).

@@ -1,0 +1,66 @@
+Clean rebuild: make signoff from a clean checkout
+=================================================
+
+Issue: both levels to SIGNOFF PASS by ``make signoff`` from a clean
+checkout. The run: a worktree of commit 1eb4cba with an empty build
+folder, ``make signoff CPUS=0-13``, each stage at the thread count that the
+Makefile gives it (the counts that the logs of the recorded databases
+show: the engine at 8 up to its first ECO round and 5 after it, the top at
+10, 8 and 14; commits 89874b1 and 1eb4cba).
+
+Progress
+--------
+
+Started 02:50 on 2026-12-26. Stage times, in seconds, from the run's own
+logs (build/dru_engine/logs/STAGE.seconds of the worktree)::
+
+    dru_engine synth 86, floorplan 12, pdn 13, global_place 414, place 167,
+    cts 480, global_route 985, route (stopped, below)
+
+The run was stopped (SIGSTOP) at 05:00 while the top's full sign-off began,
+and continued at 05:28 on CPUs 0-7 when that run left most cores idle. At
+05:40 the kernel's out-of-memory killer ended its detailed route
+(openroad, 18.8 GB resident, in its seventh pass) while the sign-off run
+(11.5 GB in its own process, and its timing sessions) and the hand-off's
+four budget sessions (3 GB each) ran beside it on the 47 GB machine. The
+stage left no stamp, so the route starts again from the global route's
+database when ``make signoff`` is started again; it is run with nothing
+else of that size beside it. The run does not finish in the session that started it: the
+engine takes about 4.5 hours at these thread counts (the recorded stages:
+route 4,898 s, first ECO round 5,062 s, second 3,699 s), the top about 2.6
+hours, and the two sign-off runs and the scripts about 3 more. Each stage
+keeps its database and stamp, so the run goes on from the last finished
+stage when ``make signoff`` is started again in the same worktree.
+
+Repeat of the recorded engine
+-----------------------------
+
+Each instance's master, place and orientation, compared between the
+rebuild's databases and the recorded ones of the signed-off engine
+(a session on each; build/dru_engine of the main build folder)::
+
+    global_place   65,997 instances, 0 different
+    place          66,622 instances, 0 different
+    cts            74,054 instances, 3 different, orientation only:
+                   _092029_ (MX against R180), source_data[87] and
+                   source_data[92] (R180 and MX swapped)
+
+The tree stage's legalizer mirrored 24,680 cells where the recorded run
+mirrored 24,679, and from there the runs part: the global route's repair
+inserted 35 slew buffers and 379 hold buffers where the recorded run
+inserted 33 and 423, and the detailed route's first pass read 22,636
+violations against 22,326. Settings and flow are the same for the engine
+(every change to flow/cts.tcl and flow/global_route.tcl since the engine's
+sign-off at 16e2489 is behind a setting that only the top sets), so the
+flow does not repeat exactly past the tree stage at a fixed thread count.
+The rebuilt engine is therefore a database of its own, and its sign-off is
+that of the rebuild, not of 16e2489.
+
+Open
+----
+
+- The rest of the run: the engine's route, both ECO rounds, final stage and
+  views; the whole top; ``signoff run`` on both levels and the project's
+  scripts. The clock report fails on the skew across both levels (review
+  row S7, 151.9 ps at SS on the recorded pair), so ``make signoff`` ends
+  with "signoff failed: scripts" even where both sign-off runs pass.

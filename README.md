@@ -8,23 +8,20 @@ window SRAM banks and their crossbar in `dru_top`, in ASAP7 at 1.1 GHz (909 ps).
 
 ![Routed top level, fifth pass: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_fifth_pass.png)
 
-The design is **not signed off** as a whole. **`dru_engine` is signed off**: its third pass, rebuilt from a
-clean build folder, routed clean and repaired in two routed ECO rounds, gives SIGNOFF PASS in a full
-`signoff run` (runs/engine-third-pass.rst, commit 16e2489). The best top is the fifth pass
-(runs/top-fifth-pass.rst, flow of 3a1c8d6), restarted from the fourth pass's global placement with port
-buffers held within 60 um of their ports, leaf clock buffers moved to their registers, the late port
-registers' leaves made strongest, and slew and hold repaired on the global route, routed clean, with the
-final stage's M9 split. A full `signoff run` on it (build/signoff/dru_top, commit 3a1c8d6 and its records)
-passes 26 checks: DRC beyond the stock rules, LVS, IR drop (1.38% worst rail), setup and hold in every mode
-and corner, port skew, the grid, the bench, gatesim, equivalence and the rest. That run left open one slew pin
-at SS (325.1 ps against 320) and two clock pins at TT (69.3 ps against 60); slack and clocks
-read FAIL in that run only on their pending rows for hold and port skew, which it cleared and which are now
-removed. The top's ECO swaps the L drivers of 155 slow nets to SL and keeps every wire (commit b6db521); a
-full `signoff run` of that database (build/signoff/dru_top_eco5, b6db521) passes 27 checks, slew among them
-(its pending row is now removed), and leaves one item open: clock pin slew at TT on two registers (69.3 ps
-against 60). Flat
-timing of the routed pair passes in both modes at SS and FF; the 100 ps skew limit across both levels is
-still missed (151.9 ps at SS).
+**`dru_engine` is signed off; `dru_top` is not yet.** `dru_engine`: its third pass, routed clean and
+repaired in two routed ECO rounds, gives SIGNOFF PASS (runs/engine-third-pass.rst, commit 16e2489).
+`dru_top`: the fifth pass (runs/top-fifth-pass.rst, flow of 3a1c8d6), restarted from the fourth pass's
+global placement with port buffers held near their ports, leaf clock buffers moved to their registers and
+slew and hold repaired on the global route, routed clean, then two routed ECO rounds: L to SL swaps on 155
+slow nets (every wire kept, b6db521) and a clock buffer beside each of two registers whose clock pins read
+over 60 ps at TT (2 nets rerouted, 876d8d4). A full `signoff run` of that database
+(build/signoff/dru_top_eco2, 876d8d4) passed 28 checks and failed only on the two pending rows for clock
+pin slew, which nothing failed under any more; they are removed (6f243fb), so signoff/pending is empty.
+A full run with the empty list (`--out build/signoff/dru_top_pass`) had not finished at this commit.
+Open: the skew across both levels (151.9 ps at SS against 100, review row S7, missed by five passes), for
+which the project's clock report fails, and `make signoff` from a clean checkout with release 1.0
+(runs/clean-rebuild.rst: the flow does not repeat exactly past the engine's tree stage, so a clean
+rebuild is a database of its own and is signed off afresh).
 RTL is frozen at commit b7136c9.
 
 ## Documents
@@ -52,7 +49,7 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Mutants caught, engine | 85% of 30, 70% of 20 in control | 96.7%, 80% in control | build/signoff/dru_engine, runs/first-full-pass.rst, dde043b |
 | Engine cells at synthesis | planned 28,000 in the requirements, about 63,000 in doc/plan.rst (locked 56,000, at most 1.5 times) | 63,173, 13,535 flops | build/signoff/dru_engine size, runs/signoff.csv, 16e2489 |
 | Top cells at synthesis, engines apart | planned 17,000 (locked 34,000) | 21,554, 6,417 flops | `signoff run signoff/dru_top.toml` size, runs/signoff.csv, 650b0b2 |
-| SLVT share per level | at most 35% | engine 2.7% of 63,870 cells, top 2.6% of 25,124 (third-pass placements); level report passes | `make level-report`, 76a4ed4 |
+| SLVT share per level | at most 35% | engine 2.7% of 63,870 cells, top 2.6% of 25,099 (routed pair: signed-off engine, top with both ECO rounds); level report passes | `make script-checks SCRIPT_STAGE=final`, 876d8d4 |
 | Four-state reset check (RTL) | readies low in reset, known after | passes: 16 reset cycles, readies low in reset, known for 200 cycles after | `make fourstate`, 76a4ed4 |
 | Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine**: 28 checks passed (drc, lvs, ir, slack, clocks, electrical, gatesim, equiv, mutants and the rest); not applicable: frozen, antenna, rebuilt, levels, faults, record | `signoff run signoff/dru_engine.toml -j 5 --record`, build/signoff/dru_engine, runs/engine-third-pass.rst, 16e2489 |
 | Engine routed setup and hold, every mode and corner | clean | setup +27.3 ps at SS, hold +11.9 ps at FF; sign-off slack 36 of 36 items | same run, 16e2489 |
@@ -61,21 +58,23 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,721 um2 | runs/signoff.csv, 16e2489 |
 | Top full sign-off, fifth pass routed | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 26 checks passed; failed: slack and clocks, each on a pending row (hold, port skew) that nothing failed under any more (rows removed), and clocks on clock pin slew at TT (69.3 ps, 2 pins); open: electrical (1 slew pin, 325.1 ps at SS); N/A: frozen, antenna, rebuilt, faults, record | `signoff run signoff/dru_top.toml -j 12 --record`, build/signoff/dru_top, runs/top-fifth-pass.rst, 3a1c8d6 |
 | Top full sign-off, fifth pass with its swap ECO | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 27 checks passed; failed: electrical, only on its pending slew row (now removed); open: clocks (clock pin slew 69.3 ps at TT on 2 of 6,417 pins) | `signoff run signoff/dru_top.toml -j 12 --record --out build/signoff/dru_top_eco5`, runs/top-fifth-pass.rst, b6db521 |
-| Top routed ECO | setup kept, slew and clocks repaired, routed clean | fifth pass: 155 L drivers of nets over 300 ps (flow's extraction) swapped to SL, every wire kept, setup +17.6 ps and hold +1.6 ps unchanged; its full sign-off passes 27 checks, open only on 2 clock pins (build/signoff/dru_top_eco5). Fourth pass: buffering ECOs did not converge in the west channel (3,278 violations after 64 passes; 7,096 after one), not kept | `make top-eco -o top-route`, runs/top-fifth-pass.rst, b6db521; runs/top-fourth-eco.rst |
-| Top routed setup and hold, every mode and corner | clean | fifth pass: met everywhere; setup +17.6 ps (SS), hold +1.6 ps (FF, window_bank[10] select to its SRAM's ce_in); 43 slack items, failing only on the stale hold row (fourth pass hold -8.9 ps at FF on 3 endpoints) | build/signoff/dru_top, 3a1c8d6 |
+| Top full sign-off, fifth pass with both ECO rounds, pending list empty | SIGNOFF PASS | not finished at this commit (build/signoff/dru_top_pass) | `signoff run signoff/dru_top.toml -j 14 --record --out build/signoff/dru_top_pass`, 6f243fb |
+| Top full sign-off, second ECO round, pending rows still listed | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 28 checks passed; failed: clocks, only on its two pending rows for clock pin slew, which nothing failed under (rows removed in 6f243fb) | `signoff run signoff/dru_top.toml -j 12 --record --out build/signoff/dru_top_eco2`, runs/top-fifth-pass.rst, 876d8d4 |
+| Top routed ECO | setup kept, slew and clocks repaired, routed clean | fifth pass, first round: 155 L drivers of nets over 300 ps (flow's extraction) swapped to SL, every wire kept; second round: a BUFx8 SL clock buffer beside each of the 2 registers whose clock pins read over 55 ps at SS, 4 nets changed, detailed route 30, 2, 1, 0 violations in 4 passes (35 min), 37,772 of 37,772 unchanged nets kept their wires; setup +17.7 ps and hold +1.6 ps after it. Fourth pass: buffering ECOs did not converge in the west channel (3,278 violations after 64 passes; 7,096 after one), not kept | `make top-eco -o top-route`, b6db521; `make top-eco2 -o top-eco`, 876d8d4; runs/top-fifth-pass.rst, runs/top-fourth-eco.rst |
+| Top routed setup and hold, every mode and corner | clean | fifth pass with both ECO rounds: met everywhere; setup +17.7 ps (SS), hold +1.6 ps (FF, window_bank[10] select to its SRAM's ce_in); slack 42 of 42 items | build/signoff/dru_top_eco2, 876d8d4 |
 | Top detailed route, global route | no violation, no overflow | fifth pass: global route overflow 0, no pin over the slew limit on its estimate after the second repair; detailed route 0 violations after 9 passes (60 min, 14 threads), 984,294 um (fourth pass 0 after 7, 982,591 um) | runs/top-fifth-pass.rst, 3a1c8d6 |
-| Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | fifth pass: port skew passes at SS, TT and FF (fourth pass 47.0 ps); clock pin slew 69.3 ps at TT on 2 of 6,417 pins of one issue-clock leaf spread over 70 um (fourth pass 151.9 ps on 8) | build/signoff/dru_top clocks, 3a1c8d6 |
-| Top electrical | clean | fifth pass with its swap ECO: passes (no slew pin; the check fails only on its removed pending row); routed before the ECO: 1 slew pin at SS (place12983/Y, 325.1 ps against 320), fourth pass 164 (worst 421.5 ps) | build/signoff/dru_top_eco5, b6db521; build/signoff/dru_top, 3a1c8d6 |
-| Top routed timing, flow's own report | clean | fifth pass: setup met at SS (+17.6 ps) and FF; hold met at SS (+28.3 ps) and FF (+1.6 ps); the same after the ECO's swaps | build/dru_top/final_report.txt, runs/top-fifth-pass.rst, 3a1c8d6 and b6db521 |
+| Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | fifth pass with both ECO rounds: port skew and clock pin slew pass at every corner in both modes (swap ECO alone: 69.3 ps at TT on 2 of 6,417 pins, issue_descriptor[35] and load_pair[0], each the far end of a leaf wire) | build/signoff/dru_top_eco2 clocks, 876d8d4; build/signoff/dru_top_eco5, b6db521 |
+| Top electrical | clean | fifth pass with both ECO rounds: 13 of 13 items pass; routed before the ECO rounds: 1 slew pin at SS (place12983/Y, 325.1 ps against 320), fourth pass 164 (worst 421.5 ps) | build/signoff/dru_top_eco2, 876d8d4; build/signoff/dru_top, 3a1c8d6 |
+| Top routed timing, flow's own report | clean | fifth pass with both ECO rounds: setup met at SS (+17.7 ps) and FF; hold met at SS (+27.8 ps) and FF (+1.6 ps) | build/dru_top/final_report.txt, runs/top-fifth-pass.rst, 876d8d4 |
 | Top LVS, grid, placement, power, bench, gatesim, equivalence and the rest | clean, recorded | fifth pass: lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 (350.7 mW on the workload), bench 15 of 15, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, structure, crossings, mutants, coverage, sdc 20 of 20, constrained 19 of 19, exceptions, corners 11 of 11, parasitics 3 of 3, macros 11 of 11, routing 6 of 6, levels, goals 4 of 4 pass | build/signoff/dru_top, 3a1c8d6 |
 | Top static IR drop | at most 2.0% | fifth pass: VDD 8.76 mV (1.25% of 0.7 V), VSS 9.67 mV (1.38%), passes (fourth pass 1.39%) | build/signoff/dru_top ir, 3a1c8d6 |
 | Top DRC | clean (no rule beyond those stock blocks break) | fifth pass: passes on 363 of 1,813 windows (734,341 markers in 18 stock rules, not judged), with the final stage's M9 split | build/signoff/dru_top drc, 3a1c8d6 |
-| Window read, request port register to input register | at most 6 cycles for every bank | fifth pass: 6 stages on all 48 engine and bank paths, worst stage slack 83.5 ps at SS (fourth pass 106.9 ps) | `make script-checks SCRIPT_STAGE=final` on the fifth pass's routed database, 3a1c8d6 |
-| Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: res out setup +28.0 ps at SS, win_rsp hold +8.4 ps at FF (doc/integration.rst, Check against flat timing) | `make handoff -o engine -o top` on the engine of 16e2489 and the fifth-pass top's ECO database, build/handoff/budgets, b6db521 |
-| Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the best routed pair (engine signed off; the top's fifth pass with its swap-only ECO, not signed off) | `make handoff -o engine -o top`, build/handoff, b6db521 |
-| Flat timing of both routed levels | clean | fifth-pass top with the signed-off engine: func SS setup +10.6 ps, hold +28.3 ps; func FF hold +1.6 ps; shift SS hold +31.3 ps; shift FF hold +1.6 ps: passes in every run (fourth pass: FF hold -8.9 ps) | `make script-checks SCRIPT_STAGE=final`, build/scripts/flat_timing, 3a1c8d6 |
-| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | fifth pass SS 375.9 to 527.8 ps, skew 151.9 ps; FF 259.7 to 393.3 ps, skew 133.6 ps (fourth 154.3 ps, third 189.9 ps, second 122 ps, first 157.8 ps): missed | same run, 3a1c8d6 |
-| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern), signed-off engine with the fifth-pass top | same run, 3a1c8d6 |
+| Window read, request port register to input register | at most 6 cycles for every bank | fifth pass with both ECO rounds: 6 stages on all 48 engine and bank paths, worst stage slack 83.5 ps at SS (fourth pass 106.9 ps) | `make script-checks SCRIPT_STAGE=final` on the top's second ECO round, 876d8d4 |
+| Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: res out setup +28.0 ps at SS, win_rsp hold +8.4 ps at FF (doc/integration.rst, Check against flat timing) | `make handoff -o engine -o top` on the engine of 16e2489 and the top's second ECO round, build/handoff/budgets, 876d8d4 |
+| Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the best routed pair (engine signed off; the top's fifth pass after both ECO rounds) | `make handoff -o engine -o top`, build/handoff, 876d8d4 |
+| Flat timing of both routed levels | clean | top with both ECO rounds and the signed-off engine: func SS setup +10.8 ps, hold +27.8 ps; func FF hold +1.6 ps; shift SS hold +31.3 ps; shift FF hold +1.6 ps: passes in every run (fourth pass: FF hold -8.9 ps) | `make script-checks SCRIPT_STAGE=final`, build/scripts/flat_timing, 876d8d4 |
+| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | fifth pass with both ECO rounds: SS 375.9 to 527.8 ps, skew 151.9 ps; FF 259.7 to 393.3 ps, skew 133.6 ps (fourth 154.3 ps, third 189.9 ps, second 122 ps, first 157.8 ps): missed | same run, 876d8d4 |
+| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern), signed-off engine with the top's second ECO round | same run, 876d8d4 |
 | Engine outline | die at most 24,500 um2 | die 137.862 x 177.660 um (24,493 um2), core 133.5 x 173.3 um at 54.0% start utilization | runs/signoff.csv, fc563c7 |
 | Top outline | die at most 178,800 um2, width over height 1.330 to 1.337 | die 488.16 x 366.12 um (178,725 um2, 1.3333) | runs/signoff.csv, 650b0b2 |
 | Channel between engines on one side | at most 12 um | 6.4 um | runs/top-first-placement.rst, 64ecf3d |
@@ -113,23 +112,28 @@ little; its buffering ECOs crowded the west channel again (runs/top-fourth-eco.r
 (runs/top-fifth-pass.rst) mends those at their causes before the route: port buffers within 60 um of their
 ports, leaf clock buffers at their registers, the late port registers' leaves made strongest, slew repair on
 the global route aimed 35% below the limit from the measured ratio of routed to estimated slew, and slew and
-hold repaired again after the timing repair there. The final stage reads the top's swap-only ECO database
-(`TOP_ROUTED ?= eco`).
+hold repaired again after the timing repair there. Two routed ECO rounds follow: L to SL swaps of the
+drivers of slow nets (every wire kept), then a clock buffer beside each register whose clock pin reads over
+55 ps at SS, with only those nets routed again (flow/settings/dru_top.eco2.tcl). The final stage reads the
+second round (`TOP_ROUTED ?= eco2`).
+
+Reproduction: each stage keeps the thread count of the run that made the recorded database (Makefile,
+THREADS_LEVEL_STAGE; give CPUS 14 cores). Even so the flow does not repeat exactly past the engine's tree
+stage (three cells mirrored differently, runs/clean-rebuild.rst), so a clean rebuild is signed off on its
+own.
 
 Open:
 
-- Every row of signoff/pending, all of them the top's, from the full sign-off run of the fifth pass
-  (build/signoff/dru_top, 3a1c8d6): two clock pins at TT (69.3 ps against 60, one leaf of the decoder's issue clock whose five registers the tree's
-  clustering spread over 70 um). Hold, port skew, DRC, LVS and IR drop pass. The top's ECO now swaps the L
-  drivers of slow nets to SL, keeping every wire (b6db521), and its full sign-off run
-  (build/signoff/dru_top_eco5) clears the slew pin: the clock pins are that database's one open item. They need a clock buffer beside the far register, a routed ECO of a new cell
-  (runs/top-fifth-pass.rst).
+- signoff/pending is empty; the top's full sign-off with it (build/signoff/dru_top_pass) had not finished at this commit. The run before it, on the same database, failed only on the two rows since removed.
 - Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the fifth pass reads
-  151.9 ps at SS and 133.6 ps at FF (second pass 122 ps, the best). Five passes have missed it; the top's
-  registers and SRAM clock pins spread 375.9 to 510.0 ps at SS in the flow's own report, so the next step
-  is the top's tree itself.
-- Flat timing, scan shift, window read, four-state and the level report pass on the fifth pass's routed
-  database; the clock report fails on the skew above; release 1.0.
+  151.9 ps at SS and 133.6 ps at FF (second pass 122 ps, the best). Five passes have missed it, so it stays
+  open with its best figure; the top's registers and SRAM clock pins spread 375.9 to 509.95 ps at SS in the
+  flow's own report, so the next step is the top's tree itself. The project's clock report fails on it, and
+  so `make signoff` ends with "signoff failed: scripts".
+- Flat timing, scan shift, window read, four-state and the level report pass on the routed pair (876d8d4).
+- `make signoff` from a clean checkout and release 1.0: a run from a clean worktree of 1eb4cba was started;
+  its engine's detailed route was ended by the out-of-memory killer beside a sign-off run, and the run goes
+  on from the global route's database (runs/clean-rebuild.rst).
 - The engine is about twice the requirements' planned size at every POSITIONS value (runs/positions.rst);
   doc/plan.rst gives the corrected plan of about 63,000 cells.
 - Four top mutants survive; each is equivalent under the interface (runs/top-mutants.rst), and the score
