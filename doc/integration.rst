@@ -11,8 +11,9 @@ simulation reads both levels' netlists together with the SRAM models in
 ``rtl/macros``. Everything here is at SS, 0.63 V and 100 C with 5% OCV
 unless it says otherwise.
 
-The design is not signed off. The last section lists what is still open,
-and the hand-off views come from the best routed databases of both levels.
+Both levels are signed off on their routed databases, from which the
+hand-off views come; the skew across both levels is still over its limit.
+The last section lists what is still open.
 
 Ports and pins
 --------------
@@ -593,14 +594,16 @@ the merge) and ``win_rsp`` hold at FF (8.4 ps) are the least margins;
 both are on the top's side. Hold inside the top passes on this pair
 (README, flat timing).
 
-Not signed off
---------------
+Sign-off status
+---------------
 
 ``dru_engine`` is signed off: ``signoff run signoff/dru_engine.toml``
-gives SIGNOFF PASS on its third pass (commit 16e2489). ``dru_top`` has not
-passed ``signoff run``. Every open item stands in ``signoff/pending`` with
-its figure, and the hand-off views carry them as they are. The kinds of
-item open at the time of writing are below.
+gives SIGNOFF PASS on its third pass (commit 16e2489). ``dru_top`` is
+signed off: ``signoff run signoff/dru_top.toml`` gives SIGNOFF PASS on its
+fifth pass after both ECO rounds (build/signoff/dru_top_pass, commit
+6f243fb), with ``signoff/pending`` empty. Neither level has yet been
+signed off from a clean checkout (runs/clean-rebuild.rst). What is open at
+the time of writing is below.
 
 .. list-table::
    :header-rows: 1
@@ -610,12 +613,8 @@ item open at the time of writing are below.
    * - ``dru_engine``
      - none
    * - ``dru_top``
-     - Fifth pass after both ECO rounds (the database in the hand-off set):
-       ``signoff/pending`` is empty. The full sign-off run on this database
-       (build/signoff/dru_top_eco2, commit 876d8d4) passed 28 checks, clock
-       pin slew, slew, hold, port skew, DRC, LVS and IR drop among them, and
-       failed only on two pending rows for clock pin slew that nothing
-       failed under any more, since removed (runs/top-fifth-pass.rst)
+     - none on the fifth pass after both ECO rounds (the database in the
+       hand-off set): SIGNOFF PASS, 29 checks (runs/top-fifth-pass.rst)
    * - Both levels
      - Skew across both levels against 100 ps (clock report: 151.9 ps at
        SS); flat timing of both levels passes

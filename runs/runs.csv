@@ -54,3 +54,4 @@ top-fifth-eco-swaps,dru_top,eco,17.6,0,1.6,0,0 (no wire changed; 155 L to SL swa
 top-fifth-eco-signoff,dru_top,final,17.6,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); no slew pin; 2 clock pins open",5647.65 (cell area),top-fifth-pass.rst
 top-fifth-eco2,dru_top,eco2,17.7,0,1.6,0,"0 (2 clock buffers, 4 nets changed, 37,772 of 37,772 unchanged nets kept their wires)",not recorded,top-fifth-pass.rst
 top-fifth-eco2-signoff,dru_top,final,17.7,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); clock pins pass; clocks failed only on its 2 stale pending rows",5648 (cell area),top-fifth-pass.rst
+top-fifth-signoff-pass,dru_top,final,17.7,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS, 29 checks",5648 (cell area),top-fifth-pass.rst

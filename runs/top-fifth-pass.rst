@@ -349,6 +349,24 @@ worst stage +83.5 ps) and the level report pass; the clock report fails on
 skew alone (SS 375.9 to 527.8 ps, 151.9 ps; FF 259.7 to 393.3 ps,
 133.6 ps).
 
+Sign-off with the pending list empty
+------------------------------------
+
+``signoff run signoff/dru_top.toml -j 14 --record --out
+build/signoff/dru_top_pass`` on the same database (commit 6f243fb, 7,820 s;
+a clean rebuild's route ran beside it for 12 minutes, and the hand-off's
+budget sessions for its first hour)::
+
+    PASS  clocks       10 of 10 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  lvs 7 of 7, drc 3 of 3, ir 2 of 2, routing 6 of 6, macros 11 of 11, and the rest
+    SIGNOFF PASS dru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup +17.7 ps at SS, hold +1.6 ps at FF, clock pin slew 43.8 ps
+at TT (at most 60), port skew 41.4 ps (at most 45.5), IR drop 1.38%, power
+350.75 mW, the same as the run before it (runs/signoff.csv unchanged).
+
 Open after this pass
 --------------------
 

@@ -8,7 +8,7 @@ window SRAM banks and their crossbar in `dru_top`, in ASAP7 at 1.1 GHz (909 ps).
 
 ![Routed top level, fifth pass: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_fifth_pass.png)
 
-**`dru_engine` is signed off; `dru_top` is not yet.** `dru_engine`: its third pass, routed clean and
+**Both levels are signed off on their routed databases.** `dru_engine`: its third pass, routed clean and
 repaired in two routed ECO rounds, gives SIGNOFF PASS (runs/engine-third-pass.rst, commit 16e2489).
 `dru_top`: the fifth pass (runs/top-fifth-pass.rst, flow of 3a1c8d6), restarted from the fourth pass's
 global placement with port buffers held near their ports, leaf clock buffers moved to their registers and
@@ -17,7 +17,8 @@ slow nets (every wire kept, b6db521) and a clock buffer beside each of two regis
 over 60 ps at TT (2 nets rerouted, 876d8d4). A full `signoff run` of that database
 (build/signoff/dru_top_eco2, 876d8d4) passed 28 checks and failed only on the two pending rows for clock
 pin slew, which nothing failed under any more; they are removed (6f243fb), so signoff/pending is empty.
-A full run with the empty list (`--out build/signoff/dru_top_pass`) had not finished at this commit.
+A full run with the empty list gives **SIGNOFF PASS dru_top**: 29 checks passed (build/signoff/dru_top_pass,
+commit 6f243fb; setup +17.7 ps at SS, hold +1.6 ps at FF, clock pin slew 43.8 ps at TT, IR 1.38%).
 Open: the skew across both levels (151.9 ps at SS against 100, review row S7, missed by five passes), for
 which the project's clock report fails, and `make signoff` from a clean checkout with release 1.0
 (runs/clean-rebuild.rst: the flow does not repeat exactly past the engine's tree stage, so a clean
@@ -58,7 +59,7 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,721 um2 | runs/signoff.csv, 16e2489 |
 | Top full sign-off, fifth pass routed | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 26 checks passed; failed: slack and clocks, each on a pending row (hold, port skew) that nothing failed under any more (rows removed), and clocks on clock pin slew at TT (69.3 ps, 2 pins); open: electrical (1 slew pin, 325.1 ps at SS); N/A: frozen, antenna, rebuilt, faults, record | `signoff run signoff/dru_top.toml -j 12 --record`, build/signoff/dru_top, runs/top-fifth-pass.rst, 3a1c8d6 |
 | Top full sign-off, fifth pass with its swap ECO | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 27 checks passed; failed: electrical, only on its pending slew row (now removed); open: clocks (clock pin slew 69.3 ps at TT on 2 of 6,417 pins) | `signoff run signoff/dru_top.toml -j 12 --record --out build/signoff/dru_top_eco5`, runs/top-fifth-pass.rst, b6db521 |
-| Top full sign-off, fifth pass with both ECO rounds, pending list empty | SIGNOFF PASS | not finished at this commit (build/signoff/dru_top_pass) | `signoff run signoff/dru_top.toml -j 14 --record --out build/signoff/dru_top_pass`, 6f243fb |
+| Top full sign-off, fifth pass with both ECO rounds, pending list empty | SIGNOFF PASS | **SIGNOFF PASS dru_top**: 29 checks passed (drc, lvs, ir, slack 42 of 42, clocks 10 of 10, electrical 13 of 13, gatesim, equiv, mutants, bench, levels, goals and the rest); not applicable: frozen, antenna, rebuilt, faults, record | `signoff run signoff/dru_top.toml -j 14 --record --out build/signoff/dru_top_pass`, 7,820 s, runs/top-fifth-pass.rst, 6f243fb |
 | Top full sign-off, second ECO round, pending rows still listed | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 28 checks passed; failed: clocks, only on its two pending rows for clock pin slew, which nothing failed under (rows removed in 6f243fb) | `signoff run signoff/dru_top.toml -j 12 --record --out build/signoff/dru_top_eco2`, runs/top-fifth-pass.rst, 876d8d4 |
 | Top routed ECO | setup kept, slew and clocks repaired, routed clean | fifth pass, first round: 155 L drivers of nets over 300 ps (flow's extraction) swapped to SL, every wire kept; second round: a BUFx8 SL clock buffer beside each of the 2 registers whose clock pins read over 55 ps at SS, 4 nets changed, detailed route 30, 2, 1, 0 violations in 4 passes (35 min), 37,772 of 37,772 unchanged nets kept their wires; setup +17.7 ps and hold +1.6 ps after it. Fourth pass: buffering ECOs did not converge in the west channel (3,278 violations after 64 passes; 7,096 after one), not kept | `make top-eco -o top-route`, b6db521; `make top-eco2 -o top-eco`, 876d8d4; runs/top-fifth-pass.rst, runs/top-fourth-eco.rst |
 | Top routed setup and hold, every mode and corner | clean | fifth pass with both ECO rounds: met everywhere; setup +17.7 ps (SS), hold +1.6 ps (FF, window_bank[10] select to its SRAM's ce_in); slack 42 of 42 items | build/signoff/dru_top_eco2, 876d8d4 |
@@ -89,7 +90,7 @@ matched engine branch and useful skew at the result merge, global routing with r
 routed ECO rounds that add and size buffers and reroute only the nets they touch, fill, extraction, the
 engine's hand-off views (LEF abstract, Liberty at SS, TT and FF, each from a session of its own), and the
 project's own checks (four-state reset, scan shift, flat timing, clock insertion and skew, window read,
-level report). `make ci` passed on a clean checkout of 46367de with an empty HOME (28 minutes), and `.ci/run` passed on a clean worktree of 5147426 with an empty HOME on three cores (CPUS=12-14).
+level report). `make ci` passed on a clean checkout of 46367de with an empty HOME (28 minutes), and `.ci/run` passed on a clean worktree of 3ba13b1 with an empty HOME on three cores (CPUS=12-14).
 
 RTL freeze: the RTL in rtl/ is frozen at commit b7136c9. From here on every RTL change names the report,
 review row or failing test that needs it.
@@ -124,7 +125,8 @@ own.
 
 Open:
 
-- signoff/pending is empty; the top's full sign-off with it (build/signoff/dru_top_pass) had not finished at this commit. The run before it, on the same database, failed only on the two rows since removed.
+- signoff/pending is empty, and both levels give SIGNOFF PASS on their routed databases (engine 16e2489,
+  top 6f243fb); neither has yet passed from a clean checkout (below).
 - Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the fifth pass reads
   151.9 ps at SS and 133.6 ps at FF (second pass 122 ps, the best). Five passes have missed it, so it stays
   open with its best figure; the top's registers and SRAM clock pins spread 375.9 to 509.95 ps at SS in the
