@@ -25,7 +25,11 @@ and continued at 05:28 on CPUs 0-7 when that run left most cores idle. At
 four budget sessions (3 GB each) ran beside it on the 47 GB machine. The
 stage left no stamp, so the route starts again from the global route's
 database when ``make signoff`` is started again; it is run with nothing
-else of that size beside it. The run does not finish in the session that started it: the
+else of that size beside it. It was started again at 06:36 (``make signoff
+CPUS=0-7``, its processes given an out-of-memory score of 1000 so that the
+sign-off run beside it is not the one ended): every stage up to the global
+route read as up to date from its stamp, and the route began again. The
+run does not finish in the session that started it: the
 engine takes about 4.5 hours at these thread counts (the recorded stages:
 route 4,898 s, first ECO round 5,062 s, second 3,699 s), the top about 2.6
 hours, and the two sign-off runs and the scripts about 3 more. Each stage
