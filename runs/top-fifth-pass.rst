@@ -372,5 +372,15 @@ Open after this pass
 
 - Skew across both levels (S7): 151.9 ps at SS against 100; unchanged by
   this pass and its ECO rounds. Five passes have missed it (best 122 ps,
-  second pass); the top's tree is the next step.
+  second pass); the top's tree is the next step. Where the spread lies, from
+  one session on the final database (runs/reports/clock_sinks_fifth_eco2.txt,
+  late-derated arrivals at SS): the top's registers and SRAM clock pins span
+  76.3 ps, earliest the window loader and crossbar (from 433.6 ps), latest
+  bank 10's SRAM (509.9 ps) and the src port registers (508.0 ps); the
+  engines' clock pins lie within 17.6 ps of each other. The clock report
+  puts the latest sinks of both levels inside the engines (527.8 ps) and
+  the earliest at the top (375.9 ps), and the engine's own tree spans 23 ps,
+  so the budget in the review (top within about 40 ps, engines matched to
+  the top's mean) needs the top's spread halved and its registers clocked
+  later, towards the engines' flops, rather than the engines earlier.
 - ``make signoff`` from a clean checkout (runs/clean-rebuild.rst).
