@@ -380,7 +380,9 @@ Open after this pass
   engines' clock pins lie within 17.6 ps of each other. The clock report
   puts the latest sinks of both levels inside the engines (527.8 ps) and
   the earliest at the top (375.9 ps), and the engine's own tree spans 23 ps,
-  so the budget in the review (top within about 40 ps, engines matched to
-  the top's mean) needs the top's spread halved and its registers clocked
-  later, towards the engines' flops, rather than the engines earlier.
+  so the skew budget of doc/plan.rst (Skew budget: the top's sinks within
+  15 ps either side of their mean, the engines' mean latency within 10 ps
+  of the top's) needs the top's 76.3 ps cut to about 30 and the top's
+  registers clocked later, towards the engines' flops, since the engines'
+  pins are already the top tree's earliest branch.
 - ``make signoff`` from a clean checkout (runs/clean-rebuild.rst).
