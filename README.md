@@ -154,7 +154,7 @@ levels, and the floorplan check (with its case that must fail).
 
 Other targets: `make engine` and `make top` (each level through synthesis, floorplan, power grid,
 placement, clock tree, global route, detailed route, routed ECO and final GDS, one stage a step, each redone
-only when the content of its inputs changes; the engine takes a second ECO round, `engine-eco2`), `make
+only when the content of its inputs changes; each level takes a second ECO round, `engine-eco2` and `top-eco2`, and each stage runs at the thread count set for it in the Makefile), `make
 abstract` (the routed engine's LEF and its Liberty views at SS, TT and FF, each corner in a session of its
 own), `make abstract-early` (provisional views from the engine's clock tree database), `make handoff` (GDS,
 LEF, Liberty, netlist, SPEF and SDC of both levels, pin order files and the port budget check in
