@@ -15,7 +15,8 @@ Started 02:50 on 2026-12-26. Stage times, in seconds, from the run's own
 logs (build/dru_engine/logs/STAGE.seconds of the worktree)::
 
     dru_engine synth 86, floorplan 12, pdn 13, global_place 414, place 167,
-    cts 480, global_route 985, route (stopped, below)
+    cts 480, global_route 985, route 5,457 (its second attempt, below),
+    eco (running)
 
 The run was stopped (SIGSTOP) at 05:00 while the top's full sign-off began,
 and continued at 05:28 on CPUs 0-7 when that run left most cores idle. At
@@ -28,7 +29,12 @@ database when ``make signoff`` is started again; it is run with nothing
 else of that size beside it. It was started again at 06:36 (``make signoff
 CPUS=0-7``, its processes given an out-of-memory score of 1000 so that the
 sign-off run beside it is not the one ended): every stage up to the global
-route read as up to date from its stamp, and the route began again. The
+route read as up to date from its stamp, and the route began again. It
+repeated the stopped attempt pass for pass (22,636, 3,593 and 3,072
+violations in its first three passes, as before), so the route repeats
+from one global route database, and ended clean: 0 violations after 8
+passes, 5,457 s at 8 threads on 8 cores, 506,947 um (the recorded engine:
+0 after 6 passes, 504,979 um). The first ECO round started at 08:10. The
 run does not finish in the session that started it: the
 engine takes about 4.5 hours at these thread counts (the recorded stages:
 route 4,898 s, first ECO round 5,062 s, second 3,699 s), the top about 2.6

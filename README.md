@@ -134,8 +134,9 @@ Open:
   so `make signoff` ends with "signoff failed: scripts".
 - Flat timing, scan shift, window read, four-state and the level report pass on the routed pair (876d8d4).
 - `make signoff` from a clean checkout and release 1.0: a run from a clean worktree of 1eb4cba was started;
-  its engine's detailed route was ended by the out-of-memory killer beside a sign-off run, and the run goes
-  on from the global route's database (runs/clean-rebuild.rst).
+  its engine's first detailed route was ended by the out-of-memory killer beside a sign-off run; started
+  again from its stamps, the engine routed clean (0 violations after 8 passes) and the run was in the
+  engine's first ECO round at this commit (runs/clean-rebuild.rst).
 - The engine is about twice the requirements' planned size at every POSITIONS value (runs/positions.rst);
   doc/plan.rst gives the corrected plan of about 63,000 cells.
 - Four top mutants survive; each is equivalent under the interface (runs/top-mutants.rst), and the score
