@@ -218,15 +218,39 @@ handoff: engine top
 	ls -l $(HANDOFF)/*
 
 # Both levels from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks on the routed databases. Every step runs even when
-# an earlier one fails.
-signoff: handoff
+# the project's own checks on the routed databases. Every part runs even when
+# another fails: each writes its verdict to build/signoff/PART.verdict and the
+# signoff target reads the three. With make -j3 the engine's sign-off runs
+# beside the top's flow, and the top's sign-off beside the project's checks.
+# SIGNOFF_FLAGS passes options to both sign-off runs (--release, --record).
+SIGNOFF_FLAGS ?=
+SIGNOFF_ENGINE_J ?= 5
+SIGNOFF_TOP_J ?= 12
+.PHONY: signoff-engine signoff-top signoff-scripts
+signoff: signoff-engine signoff-top signoff-scripts
 	@failed=""; \
-	$(PINNED) signoff run signoff/dru_engine.toml --out build/signoff/dru_engine || failed="$$failed dru_engine"; \
-	$(PINNED) signoff run signoff/dru_top.toml --out build/signoff/dru_top || failed="$$failed dru_top"; \
-	$(MAKE) script-checks SCRIPT_STAGE=final || failed="$$failed scripts"; \
+	for part in dru_engine dru_top scripts; do \
+	  verdict=$$(cat build/signoff/$$part.verdict 2>/dev/null || echo missing); \
+	  echo "$$part: $$verdict"; \
+	  [ "$$verdict" = passed ] || failed="$$failed $$part"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
+
+signoff-engine: engine
+	@mkdir -p build/signoff; rm -f build/signoff/dru_engine.verdict; \
+	if $(PINNED) signoff run signoff/dru_engine.toml -j $(SIGNOFF_ENGINE_J) $(SIGNOFF_FLAGS) --out build/signoff/dru_engine; \
+	then verdict=passed; else verdict=failed; fi; echo $$verdict > build/signoff/dru_engine.verdict
+
+signoff-top: handoff
+	@mkdir -p build/signoff; rm -f build/signoff/dru_top.verdict; \
+	if $(PINNED) signoff run signoff/dru_top.toml -j $(SIGNOFF_TOP_J) $(SIGNOFF_FLAGS) --out build/signoff/dru_top; \
+	then verdict=passed; else verdict=failed; fi; echo $$verdict > build/signoff/dru_top.verdict
+
+signoff-scripts: handoff
+	@mkdir -p build/signoff; rm -f build/signoff/scripts.verdict; \
+	if $(MAKE) script-checks SCRIPT_STAGE=final; \
+	then verdict=passed; else verdict=failed; fi; echo $$verdict > build/signoff/scripts.verdict
 
 # checks
 check-floorplan: engine-place
