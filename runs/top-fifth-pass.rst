@@ -386,3 +386,58 @@ Open after this pass
   registers clocked later, towards the engines' flops, since the engines'
   pins are already the top tree's earliest branch.
 - ``make signoff`` from a clean checkout (runs/clean-rebuild.rst).
+
+S7: the top's tree, driver by driver
+------------------------------------
+
+One session on the same final database and extraction wrote the chain of
+clock drivers of each of the top's 6,429 register and SRAM clock pins with
+the arrival at each (runs/reports/clock_tree_paths.tcl, summarised by
+runs/reports/clock_tree_paths.py into runs/reports/clock_tree_fifth_eco2.txt).
+What it shows:
+
+- The spread is already at the leaf drivers' inputs: 407.8 to 478.3 ps,
+  against 432.2 to 507.2 ps at their outputs and at most 13.2 ps of wire
+  after them, so it is built in the tree above the leaves, not on the leaf
+  nets.
+- The register tree leaves the port through a trunk of ten buffers (three
+  of them the match's delay buffers) to the die's centre at 258 ps; below
+  it the spread grows level by level to 33 ps at depth 16 and 54 ps at
+  depth 17.
+- The branch balance of the tree stage (flow/clock_balance.tcl) delays a
+  branch by one buffer when its mean lies over 8 ps before the median on
+  the placement estimate. On the routed wires its delayed branches come out
+  late: the 2,161 free-tree sinks behind one balance buffer read 469.1 ps at
+  the median against 451.8 ps for the 2,211 with none, and the 16 behind two
+  (bank clock pins and the src port registers behind a memory copy or a
+  delayed parent) are the latest of the top, 466.8 to 509.9 ps. The gated
+  branches with no balance buffer read 471.6 ps at the median.
+- On the balance's own estimate the tree stage's log reads sinks 378.1 to
+  449.1 ps before the balance and 402.1 to 474.0 ps after its five passes:
+  both ends rose by about 24 ps and the spread stayed at 72 ps.
+
+A trial of the tree stage on this pass's placement (CPUs 8-14, 6 threads,
+in a scratch build folder, not kept) held the balance's target at the
+first pass's 90th percentile instead of taking the median again each pass
+(the earlier 90th-percentile trial recorded in flow/settings/dru_top.route.tcl
+moved the whole tree later, as a target taken again each pass can do).
+It delayed 419, 86, 3 and 1 branches in its first four passes and read
+sinks 378.1 to 449.1, 402.5 to 474.0 and then 415.3 to 487.6 ps: the
+earliest sinks rose by 37 ps and the latest by 39 ps. A branch is judged by
+its mean, and the widest branches (clock gates with up to 282 registers)
+carry sinks near the tree's latest, which a buffer on the branch's head
+moves later still. The trial was stopped after the balance; nothing of it
+is in the flow.
+
+From these readings the next pass's tree work is: judge a branch by its
+latest sink against a fixed ceiling, not by its mean against a moving
+median; keep the balance's delay buffers off the memory copies and the
+port registers' leaves; and balance on the global route's parasitics
+rather than the placement estimate, since the routed arrivals do not keep
+the estimate's order. With the engines' registers the latest sinks of
+both levels at 527.8 ps, and the clock report's earliest early arrival at
+0.867 of the earliest late-derated one on this pass (375.9 against
+433.6 ps), 100 ps of skew needs the top's earliest sink at about 494 ps
+late-derated: the top's sinks within about 34 ps below the engines' latest,
+or the insertion of both levels lowered.
+

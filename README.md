@@ -125,13 +125,17 @@ own.
 
 Open:
 
-- signoff/pending is empty, and both levels give SIGNOFF PASS on their routed databases (engine 16e2489,
-  top 6f243fb); neither has yet passed from a clean checkout (below).
+- Both levels give SIGNOFF PASS on their routed databases (engine 16e2489, top 6f243fb); neither has yet
+  passed from a clean checkout (below). signoff/pending holds one row, under the project's own key
+  `clock-report` (S7, below), which the sign-off command does not read.
 - Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the fifth pass reads
   151.9 ps at SS and 133.6 ps at FF (second pass 122 ps, the best). Five passes have missed it, so it stays
   open with its best figure; the top's registers and SRAM clock pins spread 375.9 to 509.95 ps at SS in the
   flow's own report, so the next step is the top's tree itself. The project's clock report fails on it, and
-  so `make signoff` ends with "signoff failed: scripts".
+  so `make signoff` ends with "signoff failed: scripts". The top's tree read driver by driver
+  (runs/top-fifth-pass.rst, "S7: the top's tree, driver by driver"; runs/reports/clock_tree_fifth_eco2.txt):
+  the spread is built above the leaves, and the tree stage's branch balance, judged on placement
+  estimates, leaves its delayed branches late on the routed wires.
 - Flat timing, scan shift, window read, four-state and the level report pass on the routed pair (876d8d4).
 - `make signoff` from a clean checkout and release 1.0: a run from a clean worktree of 1eb4cba was started;
   its engine's first detailed route was ended by the out-of-memory killer beside a sign-off run; started
