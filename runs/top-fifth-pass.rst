@@ -379,7 +379,8 @@ Open after this pass
   bank 10's SRAM (509.9 ps) and the src port registers (508.0 ps); the
   engines' clock pins lie within 17.6 ps of each other. The clock report
   puts the latest sinks of both levels inside the engines (527.8 ps) and
-  the earliest at the top (375.9 ps), and the engine's own tree spans 23 ps,
+  the earliest at the top (375.9 ps), and the engine's own tree spans 23 ps
+  (at its tree stage's estimate; its routed view reads 57 ps, below),
   so the skew budget of doc/plan.rst (Skew budget: the top's sinks within
   15 ps either side of their mean, the engines' mean latency within 10 ps
   of the top's) needs the top's 76.3 ps cut to about 30 and the top's
@@ -429,15 +430,49 @@ carry sinks near the tree's latest, which a buffer on the branch's head
 moves later still. The trial was stopped after the balance; nothing of it
 is in the flow.
 
-From these readings the next pass's tree work is: judge a branch by its
-latest sink against a fixed ceiling, not by its mean against a moving
-median; keep the balance's delay buffers off the memory copies and the
-port registers' leaves; and balance on the global route's parasitics
-rather than the placement estimate, since the routed arrivals do not keep
-the estimate's order. With the engines' registers the latest sinks of
-both levels at 527.8 ps, and the clock report's earliest early arrival at
-0.867 of the earliest late-derated one on this pass (375.9 against
-433.6 ps), 100 ps of skew needs the top's earliest sink at about 494 ps
-late-derated: the top's sinks within about 34 ps below the engines' latest,
-or the insertion of both levels lowered.
+Three further trials of the top's tree stage on this pass's placement (a
+scratch worktree and build folder, CPUs 8-14 or 9-14 at 6 threads, not in
+the flow; the trial code is kept on branch s7-balance-trial, not merged),
+each from a cause read in the one before it:
 
+- Branches judged by the latest sink below them (through clock gates)
+  against the first pass's latest sink, the target fixed at the first
+  pass's 90th percentile, and a head that also drives other heads not
+  delayed whole: in the first of these the latest sinks still rose (449.1
+  to 461.1 ps), read from the tree as sinks taking two buffers in one pass
+  (a leaf and a buffer above it, both early); with deepest heads first and
+  no head above a delayed one in the same pass, the latest held (452.5 ps)
+  but the earliest stayed at 378.0 ps: single registers hung on upper
+  buffers, whose heads carry a whole subtree. Those now take a buffer of
+  their own, and leaves under clock gates are heads of their own.
+- With those rules and the target at the 99th percentile, the estimate
+  read 424.2 to 455.2 ps after four passes (31.0 ps, against 72 ps in the
+  flow). On that tree's global route (the flow's global route stage, same
+  settings) timing was met (setup +3.6 ps at SS, hold +14.1 ps at FF; the
+  fifth pass's own global route +6.0 and +15.3 ps), but a session on its
+  database with global-route parasitics read the top's sinks at 438.4 to
+  516.6 ps (10th to 90th percentile 459.1 to 502.1 ps), against 438.7 to
+  546.7 ps (469.7 to 494.4 ps) on the fifth pass's global route: the
+  placement estimate does not keep the global route's order, so a balance
+  on it does not narrow the routed tree.
+- The same rules run on the global route instead (no balance on the
+  estimate; flow/clock_route_balance.tcl with grt_clock_balance set, six
+  passes): sinks 474.7 to 565.9 ps on the first global route, 541.0 to
+  587.4 ps after five passes (46.4 ps). The spread halves, but the whole
+  tree sits about 60 ps later than the engines' registers, since the tree
+  stage's match to the engines (five port delay buffers here, two in the
+  flow) was made before the balance, and the latest sink is 13 ps from the
+  600 ps insertion limit.
+
+What limits S7 is the engine's own tree. The routed engine's view gives
+its clock tree paths at SS as 245.1 ps to its earliest register and
+302.0 ps to its latest (build/dru_engine/views/dru_engine_SS.lib, the
+engine of 16e2489), a 56.9 ps spread, and the clock report's 5% on each
+side makes each engine's registers alone read 108.1 to 110.5 ps from
+early to late (build/scripts/clock_report/SS.txt: u_engine0 409.2 to
+517.9 ps, u_engine1 417.3 to 527.8 ps). No tree at the top can bring the
+skew across both levels under 100 ps while one engine spans more than
+that; the engine's tree must first come within about 40 ps
+(doc/plan.rst, Skew budget), which reopens the signed-off engine, and the
+top's balance must then run on the global route with the match to the
+engines made after it.

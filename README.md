@@ -135,7 +135,12 @@ Open:
   so `make signoff` ends with "signoff failed: scripts". The top's tree read driver by driver
   (runs/top-fifth-pass.rst, "S7: the top's tree, driver by driver"; runs/reports/clock_tree_fifth_eco2.txt):
   the spread is built above the leaves, and the tree stage's branch balance, judged on placement
-  estimates, leaves its delayed branches late on the routed wires.
+  estimates, leaves its delayed branches late on the routed wires. What limits S7 is the engine's own tree:
+  its routed view spans 245.1 to 302.0 ps at SS, so with the report's 5% on each side one engine's
+  registers alone read 108.1 to 110.5 ps early to late (build/scripts/clock_report/SS.txt of 876d8d4);
+  no top tree can meet 100 ps until the engine's tree is narrowed, which reopens the signed-off engine.
+  Three tree trials at the top (runs/top-fifth-pass.rst, not in the flow) halved the top's spread on a
+  global route at best (46.4 ps) and showed that a balance on placement estimates does not carry to it.
 - Flat timing, scan shift, window read, four-state and the level report pass on the routed pair (876d8d4).
 - `make signoff` from a clean checkout and release 1.0: a run from a clean worktree of 1eb4cba was started;
   its engine's first detailed route was ended by the out-of-memory killer beside a sign-off run; started
