@@ -221,7 +221,8 @@ handoff: engine top
 # the project's own checks on the routed databases. Every part runs even when
 # another fails: each writes its verdict to build/signoff/PART.verdict and the
 # signoff target reads the three. With make -j3 the engine's sign-off runs
-# beside the top's flow, and the top's sign-off beside the project's checks.
+# beside the top's flow, and the top's sign-off beside the hand-off and the
+# project's checks (which follow the hand-off, whose netlists they share).
 # SIGNOFF_FLAGS passes options to both sign-off runs (--release, --record).
 SIGNOFF_FLAGS ?=
 SIGNOFF_ENGINE_J ?= 5
@@ -242,7 +243,7 @@ signoff-engine: engine
 	if $(PINNED) signoff run signoff/dru_engine.toml -j $(SIGNOFF_ENGINE_J) $(SIGNOFF_FLAGS) --out build/signoff/dru_engine; \
 	then verdict=passed; else verdict=failed; fi; echo $$verdict > build/signoff/dru_engine.verdict
 
-signoff-top: handoff
+signoff-top: top
 	@mkdir -p build/signoff; rm -f build/signoff/dru_top.verdict; \
 	if $(PINNED) signoff run signoff/dru_top.toml -j $(SIGNOFF_TOP_J) $(SIGNOFF_FLAGS) --out build/signoff/dru_top; \
 	then verdict=passed; else verdict=failed; fi; echo $$verdict > build/signoff/dru_top.verdict

@@ -42,6 +42,41 @@ hours, and the two sign-off runs and the scripts about 3 more. Each stage
 keeps its database and stamp, so the run goes on from the last finished
 stage when ``make signoff`` is started again in the same worktree.
 
+Engine finished, and its sign-off (session of 2026-12-26, from 08:41)
+----------------------------------------------------------------------
+
+The run went on from its stamps (``make engine CPUS=0-13`` in the same
+worktree, its processes at out-of-memory score 1000): first ECO round
+4,019 s (8 threads; 70,565 of 70,752 unchanged nets kept their wires;
+detailed route of the changed nets 0 violations), second round 3,965 s
+(5 threads; 56 new cells, 109 nets changed, 72,015 of 72,082 unchanged
+nets kept their wires), final 208 s, views. The final stage's own report:
+setup +10.5 ps at SS, hold +12.0 ps at FF (the recorded engine +27.3 and
++11.9 ps). The views' clock tree paths at SS: 247.3 to 306.6 ps (the
+recorded engine 245.1 to 302.0 ps).
+
+The worktree was then moved to commit 2f242aa (Makefile of ec7e959: each
+part of ``make signoff`` a target of its own, so that with ``-j3`` the
+engine's sign-off runs beside the top's flow; every later change is to
+documents, records and signoff/pending's project row, none to a stage's
+inputs, so every stamp held) and ``make -j3 signoff CPUS=0-13
+SIGNOFF_FLAGS=--record`` started at 11:18. The engine's sign-off
+(``signoff run signoff/dru_engine.toml -j 5 --record``, build/signoff/
+dru_engine of the worktree, about 2,700 s)::
+
+    SIGNOFF PASS dru_engine: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+with slack 36 of 36, clocks 10 of 10, electrical 13 of 13, drc 3 of 3,
+lvs 7 of 7, ir 2 of 2, gatesim 24 of 24, equiv, mutants, bench, coverage
+and the rest passing. Figures it recorded: setup +10.5 ps, hold +12.0 ps,
+power 63.03 mW, wire 508,183 um, cell area 11,746 um2 (runs/signoff.csv
+of the worktree; the recorded engine: +27.3 ps, +11.9 ps, 62.92 mW,
+505,457 um, 11,720.7 um2). lock was not applicable because the worktree
+had no lock beside it; the lock is compared on the project's own checkout
+(``signoff lock``: LOCK PASS), and a link put the lock beside the worktree
+before the top's sign-off, so that run compares it.
+
 Repeat of the recorded engine
 -----------------------------
 

@@ -171,6 +171,6 @@ LEF, Liberty, netlist, SPEF and SDC of both levels, pin order files and the port
 build/handoff), `make signoff` (every level from a clean checkout to GDS, `signoff run` on both levels and
 the project's own checks; each part writes its verdict to build/signoff/PART.verdict and the target reads
 the three; `make -j3 signoff` runs the engine's sign-off beside the top's flow and the top's sign-off beside
-the project's checks; `SIGNOFF_FLAGS="--release --record"` passes options to both sign-off runs), `make script-checks` and `make script-checks-bad` (the project's own checks and
+the hand-off and the project's checks; `SIGNOFF_FLAGS="--release --record"` passes options to both sign-off runs), `make script-checks` and `make script-checks-bad` (the project's own checks and
 the cases each must catch), `make model-test`, `make vectors`. Build results go in `build/`; `make`
 rebuilds them from the committed files.
