@@ -55,3 +55,5 @@ top-fifth-eco-signoff,dru_top,final,17.6,0,1.6,0,"0 beyond stock rules (signoff 
 top-fifth-eco2,dru_top,eco2,17.7,0,1.6,0,"0 (2 clock buffers, 4 nets changed, 37,772 of 37,772 unchanged nets kept their wires)",not recorded,top-fifth-pass.rst
 top-fifth-eco2-signoff,dru_top,final,17.7,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); clock pins pass; clocks failed only on its 2 stale pending rows",5648 (cell area),top-fifth-pass.rst
 top-fifth-signoff-pass,dru_top,final,17.7,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS, 29 checks",5648 (cell area),top-fifth-pass.rst
+clean-engine-route,dru_engine,route,not recorded,not recorded,not recorded,63 (global route),0 (router; 8 passes; 5457 s),not recorded,clean-rebuild.rst
+clean-engine-signoff,dru_engine,final,10.5,0,12.0,0,"0 beyond stock rules (signoff drc); SIGNOFF PASS, 27 checks",11746 (cell area),clean-rebuild.rst

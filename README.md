@@ -142,10 +142,12 @@ Open:
   Three tree trials at the top (runs/top-fifth-pass.rst, not in the flow) halved the top's spread on a
   global route at best (46.4 ps) and showed that a balance on placement estimates does not carry to it.
 - Flat timing, scan shift, window read, four-state and the level report pass on the routed pair (876d8d4).
-- `make signoff` from a clean checkout and release 1.0: a run from a clean worktree of 1eb4cba was started;
-  its engine's first detailed route was ended by the out-of-memory killer beside a sign-off run; started
-  again from its stamps, the engine routed clean (0 violations after 8 passes) and the run was in the
-  engine's first ECO round at this commit (runs/clean-rebuild.rst).
+- `make signoff` from a clean checkout and release 1.0 (runs/clean-rebuild.rst): a clean worktree (started
+  at 1eb4cba, moved to 2f242aa, whose stage inputs are the same) rebuilt the engine from an empty build
+  folder, and its sign-off gives **SIGNOFF PASS dru_engine**, 27 checks (setup +10.5 ps at SS, hold +12.0 ps
+  at FF, 63.03 mW; a database of its own, since the flow does not repeat exactly past the tree stage). The
+  top's flow was running in that worktree at this commit; its sign-off and the project's checks follow, and
+  the release waits for them.
 - The engine is about twice the requirements' planned size at every POSITIONS value (runs/positions.rst);
   doc/plan.rst gives the corrected plan of about 63,000 cells.
 - Four top mutants survive; each is equivalent under the interface (runs/top-mutants.rst), and the score
