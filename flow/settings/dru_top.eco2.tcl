@@ -1,19 +1,30 @@
 # The top's second ECO round (make top-eco2), on the first round's database
 # and a fresh extraction of it: clock pins over the slew limit get a clock
-# buffer of their own, and nothing else changes. The fifth pass's sign-off
-# read two register clock pins over 60 ps at TT (issue_descriptor[35] of the
-# decoder's issue clock at 69.3 ps and the window loader's load_pair[0] at
-# 61.8 ps): each the far end of a leaf wire that the router took round a
-# detour, 38 um from a BUFx16f whose own output read 15 ps
-# (runs/top-fifth-pass.rst). Both registers have over 50 ps of hold and
-# setup slack at their pins, so a buffer's delay on their clock is free.
+# buffer of their own, hold is repaired with hold buffers, and nothing else
+# changes. The fifth pass's sign-off read two register clock pins over
+# 60 ps at TT (issue_descriptor[35] of the decoder's issue clock at 69.3 ps
+# and the window loader's load_pair[0] at 61.8 ps): each the far end of a
+# leaf wire that the router took round a detour, 38 um from a BUFx16f whose
+# own output read 15 ps (runs/top-fifth-pass.rst). Both registers have over
+# 50 ps of hold and setup slack at their pins, so a buffer's delay on their
+# clock is free.
 
 # no flavour swaps: the first round made them
 set eco_rounds 0
 unset -nocomplain eco_slew_swap_ps
-# the clock pin buffers alone, with the new nets routed
+# the clock pin buffers and hold repair, with the new nets routed
 set eco_buffer_repair 1
-set eco_repair 0
+# Hold repair alone, with no setup or slew margin, so that the repair makes
+# hold buffers only. The fifth pass's routed database met hold (+1.6 ps at
+# FF in sign-off), but the clean rebuild's (runs/clean-rebuild.rst) read
+# -8.2 ps at FF after the first round on window_bank[11]'s SRAM address pin
+# addr_in[1] and -2.5 and -0.5 ps on two crossbar scan hops, on the flow's
+# extraction. The margin of 5 ps takes the endpoints within it too (1.0 and
+# 2.6 ps on that database).
+set eco_repair 1
+set eco_setup_margin 0
+set eco_slew_margin 0
+set eco_hold_margin 5
 unset -nocomplain eco_port_clock_late eco_block_output_reach eco_clock_late_buffers eco_port_slew_ps
 set eco_clock_pin_slew 55
 set eco_clock_pin_buffer BUFx8_ASAP7_75t_SL
