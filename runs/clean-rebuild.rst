@@ -77,6 +77,36 @@ had no lock beside it; the lock is compared on the project's own checkout
 (``signoff lock``: LOCK PASS), and a link put the lock beside the worktree
 before the top's sign-off, so that run compares it.
 
+Top (same session)
+------------------
+
+Stage times from the worktree's logs, in seconds: synth 50, floorplan 15,
+pdn 196, global_place 495, place 219, cts 727, global_route 1,305, route
+3,740, eco 359 (the recorded top: 33, 8, 153, 390, 223, 644, 1,150, 3,623
+and 386; the engine's sign-off ran beside the first of them).
+
+- Tree stage: the branch balance undid its second pass (spread 79.1 ps
+  over 68.0) and kept 12 buffers; the match to the engines took 3 port
+  delay buffers (engine registers 477.6 ps, top 481.3 ps at SS on the
+  estimate); setup -7.0 ps at SS after it (the recorded top -8.4 ps).
+- Global route: overflow 0, setup +15.3 ps at SS, hold +15.0 ps at FF, no
+  pin over the slew limit (the recorded top +6.0 and +15.3 ps).
+- Detailed route: 13,781, 2,228, 1,842, 82, 4, 3, 3 and 0 violations in 8
+  passes, 983,946 um.
+- First ECO round: 165 drivers of nets over 300 ps moved to SL, every wire
+  kept; its report on the extracted wires: setup +12.5 ps at SS, hold
+  -8.2 ps at FF on window_bank[11].u_bank.address_q[1] to the SRAM's
+  addr_in[1], -2.5 and -0.5 ps on two crossbar scan hops (the recorded top
+  met hold here).
+
+The second round as it stood (clock pin buffers alone, no repair) would
+have left those three endpoints, so it was stopped 13 minutes in, and its
+settings (flow/settings/dru_top.eco2.tcl, 5d1ba5d) now repair hold with
+hold buffers alone: no setup or slew margin and 5 ps of hold margin.
+Started again at 13:47 (``make -j3 signoff -o signoff-engine CPUS=0-13
+SIGNOFF_FLAGS=--record``, the engine's verdict kept): 1 clock pin buffer
+and 10 hold buffers for 10 endpoints, 22 nets changed and routed again.
+
 Repeat of the recorded engine
 -----------------------------
 
@@ -104,8 +134,14 @@ that of the rebuild, not of 16e2489.
 Open
 ----
 
-- The rest of the run: the engine's route, both ECO rounds, final stage and
-  views; the whole top; ``signoff run`` on both levels and the project's
-  scripts. The clock report fails on the skew across both levels (review
-  row S7, 151.9 ps at SS on the recorded pair), so ``make signoff`` ends
+- The top's second ECO round (running at the landing of this record), its
+  final stage, the hand-off, ``signoff run`` on the top and the project's
+  scripts; then the README's targets table from this run, and release 1.0.
+  The clock report fails on the skew across both levels (review row S7,
+  151.9 ps at SS on the recorded pair; the engine's own tree alone spans
+  more than the limit, runs/top-fifth-pass.rst), so ``make signoff`` ends
   with "signoff failed: scripts" even where both sign-off runs pass.
+- To go on in the same worktree: ``make -j3 signoff -o signoff-engine
+  CPUS=0-13 SIGNOFF_FLAGS=--record`` (the engine's verdict file is kept in
+  build/signoff/dru_engine.verdict); on a new machine ``make -j3 signoff``
+  from the start.

@@ -57,3 +57,5 @@ top-fifth-eco2-signoff,dru_top,final,17.7,0,1.6,0,"0 beyond stock rules (signoff
 top-fifth-signoff-pass,dru_top,final,17.7,0,1.6,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS, 29 checks",5648 (cell area),top-fifth-pass.rst
 clean-engine-route,dru_engine,route,not recorded,not recorded,not recorded,63 (global route),0 (router; 8 passes; 5457 s),not recorded,clean-rebuild.rst
 clean-engine-signoff,dru_engine,final,10.5,0,12.0,0,"0 beyond stock rules (signoff drc); SIGNOFF PASS, 27 checks",11746 (cell area),clean-rebuild.rst
+clean-top-route,dru_top,route,not recorded,not recorded,not recorded,0 (global route),0 (router; 8 passes; 3740 s),not recorded,clean-rebuild.rst
+clean-top-eco1,dru_top,eco,12.5,0,-8.2,0,"0 (router; 165 L to SL swaps, every wire kept)",not recorded,clean-rebuild.rst

@@ -116,7 +116,9 @@ the global route aimed 35% below the limit from the measured ratio of routed to 
 hold repaired again after the timing repair there. Two routed ECO rounds follow: L to SL swaps of the
 drivers of slow nets (every wire kept), then a clock buffer beside each register whose clock pin reads over
 55 ps at SS, with only those nets routed again (flow/settings/dru_top.eco2.tcl). The final stage reads the
-second round (`TOP_ROUTED ?= eco2`).
+second round (`TOP_ROUTED ?= eco2`). Since 5d1ba5d the second round also repairs hold with hold buffers
+alone (5 ps of margin, none for setup or slew), which the clean rebuild's top needs (-8.2 ps at FF after
+its first round, runs/clean-rebuild.rst); the fifth pass's signed-off database was made before that.
 
 Reproduction: each stage keeps the thread count of the run that made the recorded database (Makefile,
 THREADS_LEVEL_STAGE; give CPUS 14 cores). Even so the flow does not repeat exactly past the engine's tree
@@ -146,8 +148,9 @@ Open:
   at 1eb4cba, moved to 2f242aa, whose stage inputs are the same) rebuilt the engine from an empty build
   folder, and its sign-off gives **SIGNOFF PASS dru_engine**, 27 checks (setup +10.5 ps at SS, hold +12.0 ps
   at FF, 63.03 mW; a database of its own, since the flow does not repeat exactly past the tree stage). The
-  top's flow was running in that worktree at this commit; its sign-off and the project's checks follow, and
-  the release waits for them.
+  top rebuilt to its route (0 violations in 8 passes) and first ECO round, which read -8.2 ps of hold at FF
+  on three endpoints; its second round, now with hold repair (10 hold buffers), was running at this commit;
+  the top's sign-off and the project's checks follow, and the release waits for them.
 - The engine is about twice the requirements' planned size at every POSITIONS value (runs/positions.rst);
   doc/plan.rst gives the corrected plan of about 63,000 cells.
 - Four top mutants survive; each is equivalent under the interface (runs/top-mutants.rst), and the score
