@@ -100,10 +100,10 @@ and 386; the engine's sign-off ran beside the first of them).
   met hold here).
 
 The second round as it stood (clock pin buffers alone, no repair) would
-have left those three endpoints, so it was stopped 13 minutes in, and its
+have left those three endpoints, so it was stopped in its first minutes, and its
 settings (flow/settings/dru_top.eco2.tcl, 5d1ba5d) now repair hold with
 hold buffers alone: no setup or slew margin and 5 ps of hold margin.
-Started again at 13:47 (``make -j3 signoff -o signoff-engine CPUS=0-13
+Started again at 13:23 (``make -j3 signoff -o signoff-engine CPUS=0-13
 SIGNOFF_FLAGS=--record``, the engine's verdict kept): 1 clock pin buffer
 and 10 hold buffers for 10 endpoints, 22 nets changed and routed again.
 

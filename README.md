@@ -90,7 +90,8 @@ matched engine branch and useful skew at the result merge, global routing with r
 routed ECO rounds that add and size buffers and reroute only the nets they touch, fill, extraction, the
 engine's hand-off views (LEF abstract, Liberty at SS, TT and FF, each from a session of its own), and the
 project's own checks (four-state reset, scan shift, flat timing, clock insertion and skew, window read,
-level report). `make ci` passed on a clean checkout of 46367de with an empty HOME (28 minutes), and `.ci/run` passed on a clean worktree of 3ba13b1 with an empty HOME on three cores (CPUS=12-14).
+level report). `make ci` passed on a clean checkout of 46367de with an empty HOME (28 minutes), and `.ci/run` passed on a clean worktree of 3ba13b1 with an empty HOME on three cores (CPUS=12-14); `make ci`
+passed again on a clean worktree of a50cbfb with an empty HOME on one core (CPUS=14, about 65 minutes).
 
 RTL freeze: the RTL in rtl/ is frozen at commit b7136c9. From here on every RTL change names the report,
 review row or failing test that needs it.
