@@ -16,7 +16,8 @@ slew and hold repaired on the global route, routed clean, then two routed ECO ro
 slow nets (every wire kept, b6db521) and a clock buffer beside each of two registers whose clock pins read
 over 60 ps at TT (2 nets rerouted, 876d8d4). A full `signoff run` of that database
 (build/signoff/dru_top_eco2, 876d8d4) passed 28 checks and failed only on the two pending rows for clock
-pin slew, which nothing failed under any more; they are removed (6f243fb), so signoff/pending is empty.
+pin slew, which nothing failed under any more; they are removed (6f243fb), so signoff/pending holds no
+sign-off row (it holds one row under the project's own key, the clock report's S7 miss).
 A full run with the empty list gives **SIGNOFF PASS dru_top**: 29 checks passed (build/signoff/dru_top_pass,
 commit 6f243fb; setup +17.7 ps at SS, hold +1.6 ps at FF, clock pin slew 43.8 ps at TT, IR 1.38%).
 Open: the skew across both levels (151.9 ps at SS against 100, review row S7, missed by five passes), for
