@@ -106,6 +106,14 @@ hold buffers alone: no setup or slew margin and 5 ps of hold margin.
 Started again at 13:23 (``make -j3 signoff -o signoff-engine CPUS=0-13
 SIGNOFF_FLAGS=--record``, the engine's verdict kept): 1 clock pin buffer
 and 10 hold buffers for 10 endpoints, 22 nets changed and routed again.
+Its first detailed route of the changed nets stopped at::
+
+    [ERROR DRT-1231] Pin u_crossbar.response_data\[713\]$_DFF_P_/SE does not have access point
+
+and the stage, as flow/eco.tcl provides, took the wires off one more net
+(net15055) and routed again: 101 violations after the first pass of that
+second attempt, which was still routing when this record landed (the
+fifth pass's round: 30, 2, 1 and 0).
 
 Repeat of the recorded engine
 -----------------------------
