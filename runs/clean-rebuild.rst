@@ -112,8 +112,25 @@ Its first detailed route of the changed nets stopped at::
 
 and the stage, as flow/eco.tcl provides, took the wires off one more net
 (net15055) and routed again: 101 violations after the first pass of that
-second attempt, which was still routing when this record landed (the
-fifth pass's round: 30, 2, 1 and 0).
+second attempt, then 35 in every later pass, and the stage ended (3,166 s)
+with 35 violations in build/dru_top/eco2_drc.rpt: 22 shorts, 6 end-of-line
+keep-outs, 3 metal spacing, 2 cut spacing, 1 cut short and 1 end-of-line
+spacing, among them src_data[67] against src_data[119] and src_data[27]
+against src_data[28] on M4 at the west edge's port pins, and bank 4's
+sram_data[58] against a new net. 37,687 of 37,687 unchanged nets kept their
+wires, 12 nets lost them. The hold margin of 5 ps took in the src port
+path src_data[119] (2.6 ps), whose hold buffer stands in the crowded
+port area. The final stage then read setup +12.5 ps at SS and hold
++5.2 ps at FF, but with these violations the database cannot pass DRC or
+LVS, so the run was stopped at the start of the top's sign-off. The stage
+wrote its database although the router ended with violations, which is a
+weakness of flow/eco.tcl: an ECO round that leaves routing violations
+must fail.
+
+Next: the ECO stage fails on routing violations left; the hold repair of
+the second round takes only the endpoints that miss (-8.2, -2.5 and
+-0.5 ps at FF, margin about 1 ps) or keeps its buffers off the port
+areas; then the round again from the first round's database.
 
 Repeat of the recorded engine
 -----------------------------
@@ -142,9 +159,10 @@ that of the rebuild, not of 16e2489.
 Open
 ----
 
-- The top's second ECO round (running at the landing of this record), its
-  final stage, the hand-off, ``signoff run`` on the top and the project's
-  scripts; then the README's targets table from this run, and release 1.0.
+- The top's second ECO round, again (above: its hold repair left 35
+  routing violations), its final stage, the hand-off, ``signoff run`` on
+  the top and the project's scripts; then the README's targets table from
+  this run, and release 1.0.
   The clock report fails on the skew across both levels (review row S7,
   151.9 ps at SS on the recorded pair; the engine's own tree alone spans
   more than the limit, runs/top-fifth-pass.rst), so ``make signoff`` ends

@@ -151,8 +151,10 @@ Open:
   folder, and its sign-off gives **SIGNOFF PASS dru_engine**, 27 checks (setup +10.5 ps at SS, hold +12.0 ps
   at FF, 63.03 mW; a database of its own, since the flow does not repeat exactly past the tree stage). The
   top rebuilt to its route (0 violations in 8 passes) and first ECO round, which read -8.2 ps of hold at FF
-  on three endpoints; its second round, now with hold repair (10 hold buffers), was running at this commit;
-  the top's sign-off and the project's checks follow, and the release waits for them.
+  on three endpoints; its second round, now with hold repair (10 hold buffers), ended with 35 routing violations
+  (shorts at the west port pins among them), so the run was stopped before the top's sign-off; the
+  round's hold repair is to be narrowed and the ECO stage made to fail on violations left, and the
+  release waits for the top's sign-off and the project's checks from this rebuild.
 - The engine is about twice the requirements' planned size at every POSITIONS value (runs/positions.rst);
   doc/plan.rst gives the corrected plan of about 63,000 cells.
 - Four top mutants survive; each is equivalent under the interface (runs/top-mutants.rst), and the score
