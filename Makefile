@@ -125,15 +125,20 @@ $(2)-global-route: $(2)-cts
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) $$(OPENROAD) flow/clock_route_balance.tcl && env LEVEL=$(1) $$(OPENROAD) flow/global_route.tcl'
 
+# The routing stages write their database whatever the router's last
+# violation count, so the log's count is read after each of them, the stage
+# and its stamp left as they are (flow/route_result.sh).
 $(2)-route: $(2)-global-route
 	@STAGE_THREADS=$$(THREADS_$(1)_route) $$(STAGE) $(1) route build/$(1)/global_route.odb flow/route.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/route.tcl
+	@flow/route_result.sh build/$(1)/logs/route.log
 
 $(2)-eco: $(2)-route
 	@STAGE_THREADS=$$(THREADS_$(1)_eco) $$(STAGE) $(1) eco build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=route $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) $$(OPENROAD) flow/eco.tcl'
+	@flow/route_result.sh build/$(1)/logs/eco.log
 
 # A second ECO round on the first round's database, with its own extraction
 # and the level's flow/settings/LEVEL.eco2.tcl where that exists.
@@ -141,6 +146,7 @@ $(2)-eco2: $(2)-eco
 	@STAGE_THREADS=$$(THREADS_$(1)_eco2) $$(STAGE) $(1) eco2 build/$(1)/eco.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl $(wildcard flow/settings/$(1).eco2.tcl) \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=eco $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco ECO_NAME=eco2 $$(OPENROAD) flow/eco.tcl'
+	@flow/route_result.sh build/$(1)/logs/eco2.log
 
 $(2)-final: $(2)-$(7)
 	@STAGE_THREADS=$$(THREADS_$(1)_final) $$(STAGE) $(1) final build/$(1)/$(7).odb flow/final.tcl flow/grid_width.tcl $(wildcard flow/settings/$(1).final.tcl) flow/timing_report.tcl flow/gds.sh \

@@ -16,15 +16,19 @@ unset -nocomplain eco_slew_swap_ps
 set eco_buffer_repair 1
 # Hold repair alone, with no setup or slew margin, so that the repair makes
 # hold buffers only. The fifth pass's routed database met hold (+1.6 ps at
-# FF in sign-off), but the clean rebuild's (runs/clean-rebuild.rst) read
-# -8.2 ps at FF after the first round on window_bank[11]'s SRAM address pin
-# addr_in[1] and -2.5 and -0.5 ps on two crossbar scan hops, on the flow's
-# extraction. The margin of 5 ps takes the endpoints within it too (1.0 and
-# 2.6 ps on that database).
+# FF in sign-off, the same figure as the flow's extraction), but the clean
+# rebuild's (runs/clean-rebuild.rst) read -8.2 ps at FF after the first round
+# on window_bank[11]'s SRAM address pin addr_in[1] and -2.5 and -0.5 ps on
+# two crossbar scan hops. A margin of 5 ps took in seven more endpoints, one
+# of them the port path src_data[119] at the west edge, and the round's route
+# ended with 35 violations, most of them at the new cells and on their nets.
+# The margin of
+# 0.5 ps takes the three missing endpoints alone (the next are at +1.0 and
+# +2.6 ps).
 set eco_repair 1
 set eco_setup_margin 0
 set eco_slew_margin 0
-set eco_hold_margin 5
+set eco_hold_margin 0.5
 unset -nocomplain eco_port_clock_late eco_block_output_reach eco_clock_late_buffers eco_port_slew_ps
 set eco_clock_pin_slew 55
 set eco_clock_pin_buffer BUFx8_ASAP7_75t_SL
