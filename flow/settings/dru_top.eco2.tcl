@@ -22,9 +22,8 @@ set eco_buffer_repair 1
 # two crossbar scan hops. A margin of 5 ps took in seven more endpoints, one
 # of them the port path src_data[119] at the west edge, and the round's route
 # ended with 35 violations, most of them at the new cells and on their nets.
-# The margin of
-# 0.5 ps takes the three missing endpoints alone (the next are at +1.0 and
-# +2.6 ps).
+# The margin of 0.5 ps takes the three missing endpoints alone (the next are
+# at +1.0 and +2.6 ps).
 set eco_repair 1
 set eco_setup_margin 0
 set eco_slew_margin 0
