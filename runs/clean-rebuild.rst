@@ -132,6 +132,41 @@ the second round takes only the endpoints that miss (-8.2, -2.5 and
 -0.5 ps at FF, margin about 1 ps) or keeps its buffers off the port
 areas; then the round again from the first round's database.
 
+Second round again (session of 2026-12-26, from 14:53)
+------------------------------------------------------
+
+Two changes (f07eaf2, bf564cd):
+
+- The routing stages (route, eco, eco2) now fail when the router's last
+  pass in the stage's log left violations or did not finish
+  (flow/route_result.sh, read by the Makefile after each of those stages;
+  the stage and its stamp stay as they are, so the stamps of every routed
+  stage stay valid). On the first attempt's log it fails as it must::
+
+    build/dru_top/logs/eco2.log: the last detailed route ended with 35 violations
+
+  and it fails as well on a log cut off at the DRT-1231 stop ("did not
+  finish") and on one with the count lines taken out ("gave no violation
+  count"). On the logs of the engine's route and both its ECO rounds and the
+  top's route it reads 0 violations, and on the top's first round (swaps
+  only) "no detailed route in this stage".
+- The top's second round repairs hold with 0.5 ps of margin instead of 5 ps,
+  so that only the three endpoints that miss (-8.2, -2.5 and -0.5 ps at FF)
+  get buffers. The seven others that the 5 ps took in (+1.0 ps and up, the
+  west port path src_data[119] among them) need none, and the
+  first attempt's violations lay at the new cells and on their nets: at the
+  two hold buffers on src_data[28] and src_data[119] beside the west port
+  pins (the src_data[67]/[119] and [27]/[28] shorts), at those of the bank
+  read data scan hops and on the rerouted clock net clknet_6_6_0_clk_regs.
+
+The pin that stopped the first attempt (DRT-1231 on
+u_crossbar.response_data[713]/SE, net net15055, the crossbar's scan enable
+branch) has no new cell beside it: its neighbours within 3 um are the
+route's own cells. Its net also reaches response_data[552]/SE, the endpoint
+of the -0.5 ps scan hop. The router's retry in the same session, which
+converged on the engine's first round (one DRT-1231 stop there too), did not
+converge here (35 violations for 40 passes).
+
 Repeat of the recorded engine
 -----------------------------
 

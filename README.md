@@ -119,8 +119,10 @@ hold repaired again after the timing repair there. Two routed ECO rounds follow:
 drivers of slow nets (every wire kept), then a clock buffer beside each register whose clock pin reads over
 55 ps at SS, with only those nets routed again (flow/settings/dru_top.eco2.tcl). The final stage reads the
 second round (`TOP_ROUTED ?= eco2`). Since 5d1ba5d the second round also repairs hold with hold buffers
-alone (5 ps of margin, none for setup or slew), which the clean rebuild's top needs (-8.2 ps at FF after
-its first round, runs/clean-rebuild.rst); the fifth pass's signed-off database was made before that.
+alone (0.5 ps of margin since bf564cd, none for setup or slew), which the clean rebuild's top needs
+(-8.2 ps at FF on three endpoints after its first round, runs/clean-rebuild.rst); the fifth pass's
+signed-off database was made before that. Since f07eaf2 the route and both ECO stages fail when the
+router's last pass in their log left violations (flow/route_result.sh).
 
 Reproduction: each stage keeps the thread count of the run that made the recorded database (Makefile,
 THREADS_LEVEL_STAGE; give CPUS 14 cores). Even so the flow does not repeat exactly past the engine's tree
