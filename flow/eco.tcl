@@ -594,6 +594,20 @@ if {$eco_buffer_repair} {
   # changed nets
   # A net whose pins changed net, moved or changed footprint loses its wires.
   set changed [changed_nets $pins_before [pin_map $block]]
+  # Levels that name eco_reroute_pins take the wires off those pins' nets
+  # too, so that the router routes them from no wire rather than ripping up
+  # their old one.
+  if {[info exists eco_reroute_pins]} {
+    foreach name $eco_reroute_pins {
+      # the database keeps the brackets of bus bits escaped
+      set iterm [$block findITerm [string map {[ {\[} ] {\]}} $name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net on pin $name to route again"
+      }
+      dict set changed [[$iterm getNet] getName] 1
+      puts "eco: [[$iterm getNet] getName] on $name routed again from no wire"
+    }
+  }
   set destroyed [destroy_wires $block [dict keys $changed]]
   puts "eco: [dict size $changed] nets changed, wires taken off $destroyed"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/${eco_name}_congestion.rpt

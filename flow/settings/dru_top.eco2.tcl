@@ -29,5 +29,18 @@ set eco_setup_margin 0
 set eco_slew_margin 0
 set eco_hold_margin 0.5
 unset -nocomplain eco_port_clock_late eco_block_output_reach eco_clock_late_buffers eco_port_slew_ps
-set eco_clock_pin_slew 55
+# Clock pins over 60 ps at SS get a buffer. On the clean rebuild's first
+# round the worst register clock pin (bank_read_data[1397]) read 57.3 ps at
+# SS and 53.2 ps at TT on the same extraction, so 60 ps at SS is about
+# 55.7 ps at TT, under sign-off's 60 ps there. The fifth pass's two pins
+# read 69.3 and 61.8 ps at TT, so at SS they stand above this threshold too.
+set eco_clock_pin_slew 60
 set eco_clock_pin_buffer BUFx8_ASAP7_75t_SL
+
+# The router's rip-up of net15055, the crossbar's scan enable branch, stopped
+# the clean rebuild's route at DRT-1231 on u_crossbar.response_data[713]/SE
+# in both tries of this round, and the route started again in the same
+# session then stayed at 35 and at 13 violations (runs/clean-rebuild.rst).
+# Routed from no wire in that retry the net met no such stop, so it is routed
+# from no wire from the start.
+set eco_reroute_pins [list {u_crossbar.response_data[713]$_DFF_P_/SE}]
