@@ -167,6 +167,56 @@ of the -0.5 ps scan hop. The router's retry in the same session, which
 converged on the engine's first round (one DRT-1231 stop there too), did not
 converge here (35 violations for 40 passes).
 
+Second try of the round (``make top-final CPUS=0-9
+THREADS_dru_top_eco2=10 THREADS_dru_top_final=10`` at bf564cd, 3,983 s;
+10 threads, so that the engine's release run had CPUs 10-14): 1 clock pin
+buffer and 3 hold buffers for the three endpoints, 8 nets changed. The first
+pass stopped at the same pin::
+
+    [ERROR DRT-1231] Pin u_crossbar.response_data\[713\]$_DFF_P_/SE does not have access point
+
+and after the retry in the same session the route went 31, 13 and then 13
+violations in every pass to the last, and the new check stopped make::
+
+    build/dru_top/logs/eco2.log: the last detailed route ended with 13 violations
+    make: *** [Makefile:171: top-eco2] Error 1
+
+The 13 are a subset of the first try's 35: 7 on the rerouted clock net
+clknet_6_6_0_clk_regs around (184, 135) um (shorts to signal nets, to VSS on
+M5 and a V4 cut short), 5 between bank 4's sram_data[58] and the new hold
+net net24083 at (187.4, 99.5) um, and 1 short at (263.3, 198.5) um beside
+the hold buffer on _01170_. Shorts to a power strap are not what the router
+leaves on a net that it routes in a clean session, and the fifth pass's
+round, which rerouted two clock nets with no DRT-1231 stop, ended at 0; so
+both the stop and the retry in the same session are taken out of this
+round:
+
+- The clock pin buffer goes: on the first round's extraction the worst
+  register clock pin (bank_read_data[1397], on clknet_6_6_0_clk_regs) reads
+  57.3 ps at SS and 53.2 ps at TT (a session at each corner on eco.odb and
+  eco.spef), under sign-off's 60 ps at TT. The round's threshold is now 60 ps
+  at SS (about 55.7 ps at TT on these wires), which still takes the fifth
+  pass's two pins (69.3 and 61.8 ps at TT).
+- net15055 is routed from no wire from the start (flow/eco.tcl gains
+  eco_reroute_pins, which only this round sets): in both retries the net was
+  routed from no wire and the router met no DRT-1231 on it.
+
+flow/eco.tcl is an input of the engine's ECO stages, so their stamps no
+longer match; those rounds ran with the file as it stood at 5d1ba5d, and the
+only change since is behind eco_reroute_pins, which the engine does not set.
+They are not run again (``-o engine-eco -o engine-eco2``). The top's first
+round runs again, since the file is its input too.
+
+The engine's release run, ``signoff run signoff/dru_engine.toml -j 5
+--release --out build/signoff/dru_engine_release`` (CPUs 10-14, 2,742 s,
+beside the round above), gives::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dru_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as the recorded run (setup +10.5 ps at SS, hold
++12.0 ps at FF, 63.03 mW, 508,183 um).
+
 Repeat of the recorded engine
 -----------------------------
 
