@@ -185,11 +185,11 @@ The 13 are a subset of the first try's 35: 7 on the rerouted clock net
 clknet_6_6_0_clk_regs around (184, 135) um (shorts to signal nets, to VSS on
 M5 and a V4 cut short), 5 between bank 4's sram_data[58] and the new hold
 net net24083 at (187.4, 99.5) um, and 1 short at (263.3, 198.5) um beside
-the hold buffer on _01170_. Shorts to a power strap are not what the router
-leaves on a net that it routes in a clean session, and the fifth pass's
-round, which rerouted two clock nets with no DRT-1231 stop, ended at 0; so
-both the stop and the retry in the same session are taken out of this
-round:
+the hold buffer on _01170_. Both tries stayed stuck after a retry in the
+same session, while the fifth pass's round, which rerouted two clock nets
+and met no DRT-1231 stop, ended at 0. Whether the retry's session or the
+clock net is the cause was not tested apart; the third try takes out both
+the clock net's reroute and the stop:
 
 - The clock pin buffer goes: on the first round's extraction the worst
   register clock pin (bank_read_data[1397], on clknet_6_6_0_clk_regs) reads
