@@ -207,6 +207,40 @@ only change since is behind eco_reroute_pins, which the engine does not set.
 They are not run again (``-o engine-eco -o engine-eco2``). The top's first
 round runs again, since the file is its input too.
 
+Third try (c932899, ``make -j3 signoff -o signoff-engine -o engine-eco
+-o engine-eco2 CPUS=0-13``, started 16:25): the first round again (315 s,
+no route), then the second (2,196 s at 14 threads)::
+
+    [INFO RSZ-0046] Found 3 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    eco: net15055 on u_crossbar.response_data[713]$_DFF_P_/SE routed again from no wire
+    eco: 7 nets changed, wires taken off 1
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 37695 of 37695 unchanged nets kept their wires, 4 of 37699 routed nets lost them
+    build/dru_top/logs/eco2.log: the last detailed route ended with 0 violations
+
+No DRT-1231 stop, no clock pin buffer (no pin over 60 ps at SS), 983,948 um.
+The final stage (212 s) reads on its extraction::
+
+    SS setup  +12.5 ps   u_engine2/res_valid -> res_data[41]
+    SS hold   +12.4 ps   cmd_data[37] -> u_packet_decoder.command[37]
+    FF hold    +1.0 ps   u_crossbar.response_data[762]/QN -> response_data[740]/SI
+
+The same command then ran the hand-off and the project's scripts; its top
+sign-off part stopped at once, because the sign-off command takes
+``--release`` and ``--record`` only in runs of their own::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the top's sign-off was started by itself as its release run,
+``make signoff-top -o top CPUS=0-13 SIGNOFF_FLAGS=--release`` (17:17). Its
+record check compares with the fifth pass's figures in runs/signoff.csv,
+which this database meets within the 2% that it allows where it was read
+before the run: standard cell area 5,637.2 um2 against 5,648 (a session on
+final.odb), wire 983,948 um against 984,238, setup slack 5.2 ps below the
+fifth pass's (2% of the period is 18.2 ps).
+
 The engine's release run, ``signoff run signoff/dru_engine.toml -j 5
 --release --out build/signoff/dru_engine_release`` (CPUs 10-14, 2,742 s,
 beside the round above), gives::
