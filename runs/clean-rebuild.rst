@@ -241,6 +241,29 @@ before the run: standard cell area 5,637.2 um2 against 5,648 (a session on
 final.odb), wire 983,948 um against 984,238, setup slack 5.2 ps below the
 fifth pass's (2% of the period is 18.2 ps).
 
+The project's checks, from the same ``make -j3 signoff`` (hand-off first,
+then ``make script-checks SCRIPT_STAGE=final`` on the rebuilt pair)::
+
+    PASS budget check func SS, func FF, shift SS, shift FF
+    PASS fourstate: 16 reset cycles, readies low in reset, known for 200 cycles after
+    PASS 4 chains                  (engine scan shift)
+    PASS 16 chains                 (top scan shift)
+    PASS flat timing func SS       setup +10.5 ps, hold +27.7 ps
+    PASS flat timing func FF       setup +199.6 ps, hold +1.0 ps
+    PASS flat timing shift SS      setup +6429.4 ps, hold +27.7 ps
+    PASS flat timing shift FF      setup +6618.4 ps, hold +1.0 ps
+    FAIL clock report SS: skew 155.3 ps, 60336 sinks outside the band
+    FAIL clock report FF: skew 124.9 ps
+    PASS window read: 48 reads within 6 stages, every stage slack at least 0   (worst 88.0 ps)
+    PASS level report: SLVT at most 35% of cells at every level, floorplan checks clean
+    script checks failed: clock-report
+
+The clock report (runs/reports/clock_report_clean_rebuild.txt) reads
+396.5 to 551.8 ps at SS over all 60,581 sinks; each engine's own flops
+alone span 112 ps (u_engine0 417.3 to 529.7 ps), so the engine tree keeps
+S7 out of reach as on the recorded pair (fifth pass 151.9 ps). The window
+read report is runs/reports/window_read_clean_rebuild.txt.
+
 The engine's release run, ``signoff run signoff/dru_engine.toml -j 5
 --release --out build/signoff/dru_engine_release`` (CPUs 10-14, 2,742 s,
 beside the round above), gives::
