@@ -229,7 +229,8 @@ handoff: engine top
 # signoff target reads the three. With make -j3 the engine's sign-off runs
 # beside the top's flow, and the top's sign-off beside the hand-off and the
 # project's checks (which follow the hand-off, whose netlists they share).
-# SIGNOFF_FLAGS passes options to both sign-off runs (--release, --record).
+# SIGNOFF_FLAGS passes one option to both sign-off runs: --record or
+# --release (the sign-off command takes them only in runs of their own).
 SIGNOFF_FLAGS ?=
 SIGNOFF_ENGINE_J ?= 5
 SIGNOFF_TOP_J ?= 12

@@ -11,9 +11,10 @@ simulation reads both levels' netlists together with the SRAM models in
 ``rtl/macros``. Everything here is at SS, 0.63 V and 100 C with 5% OCV
 unless it says otherwise.
 
-Both levels are signed off on their routed databases, from which the
-hand-off views come; the skew across both levels is still over its limit.
-The last section lists what is still open.
+The hand-off views come from the release 1.0 databases, rebuilt from a
+clean checkout. Both levels pass the sign-off command there, but the skew
+across both levels is still over its limit, so the design is not signed
+off as the specification defines it. The last section lists what is open.
 
 Ports and pins
 --------------
@@ -145,8 +146,9 @@ with skew within 100 ps. The figures to balance to are those of the clock
 report on the signed routed netlists (``make clock-report
 SCRIPT_STAGE=final``, files ``build/scripts/clock_report/SS.txt`` and
 ``FF.txt``), whose line for all sinks gives the insertion range and the
-skew. Until the signed run exists, the latest figures are in the README,
-section Targets against measured results, and they miss the skew limit.
+skew. On the release 1.0 pair they read 396.5 to 551.8 ps at SS (mean of
+the groups about 430 to 510 ps) and 272.7 to 397.6 ps at FF, so the skew
+(155.3 ps at SS) misses the limit (runs/reports/clock_report_clean_rebuild.txt).
 
 Reset
 -----
@@ -488,8 +490,8 @@ in the engine channels were rerouted round the engines). The fourth pass
 (runs/top-fourth-pass.rst) makes both changes at its clock tree stage: one
 delay buffer, and each engine output whose load lies over 30 um away and
 whose setup is short buffered at the pin (10 outputs; 4 on the fifth
-pass). The hand-off set in build/handoff is made from the fifth pass's
-second ECO round (runs/top-fifth-pass.rst, commit 876d8d4), with the final
+pass). The hand-off set in build/handoff is made from the clean rebuild
+of release 1.0 (runs/clean-rebuild.rst, commit c932899), with the final
 stage's M9 split.
 
 Note that the clock reports of the routed levels have measured more than
@@ -597,13 +599,12 @@ both are on the top's side. Hold inside the top passes on this pair
 Sign-off status
 ---------------
 
-``dru_engine`` is signed off: ``signoff run signoff/dru_engine.toml``
-gives SIGNOFF PASS on its third pass (commit 16e2489). ``dru_top`` is
-signed off: ``signoff run signoff/dru_top.toml`` gives SIGNOFF PASS on its
-fifth pass after both ECO rounds (build/signoff/dru_top_pass, commit
-6f243fb), with ``signoff/pending`` empty. Neither level has yet been
-signed off from a clean checkout (runs/clean-rebuild.rst). What is open at
-the time of writing is below.
+Release 1.0 is the clean rebuild of commit c932899 (runs/clean-rebuild.rst).
+``signoff run signoff/dru_engine.toml`` gives SIGNOFF PASS on its engine
+(27 checks, 29 with ``--release``), and ``signoff run
+signoff/dru_top.toml --release`` gives SIGNOFF PASS on its top (30
+checks). The project's own checks pass on the pair except the clock
+report, so the design is not signed off as the specification defines it.
 
 .. list-table::
    :header-rows: 1
@@ -611,15 +612,15 @@ the time of writing is below.
    * - Level
      - Open items
    * - ``dru_engine``
-     - none
+     - none in the sign-off command
    * - ``dru_top``
-     - none on the fifth pass after both ECO rounds (the database in the
-       hand-off set): SIGNOFF PASS, 29 checks (runs/top-fifth-pass.rst)
+     - none in the sign-off command
    * - Both levels
-     - Skew across both levels against 100 ps (clock report: 151.9 ps at
-       SS); flat timing of both levels passes
+     - Skew across both levels against 100 ps (clock report: 155.3 ps at
+       SS, 124.9 ps at FF). The neighbours that balance to this unit's
+       clock port must allow for it. Flat timing of both levels passes
 
-The engine budgets pass the flat check above on the best routed pair. The
-top's IR drop passes with its bump pattern as power sources (1.38% on the
-worst rail, fifth pass with the M9 split, commit 3a1c8d6), and its DRC
+The engine budgets pass the flat check above on the release pair. The
+top's IR drop passes with its bump pattern as power sources (1.35% on the
+worst rail on the release database), and its DRC
 passes beyond the rules that stock blocks break.

@@ -274,6 +274,45 @@ beside the round above), gives::
 with the same figures as the recorded run (setup +10.5 ps at SS, hold
 +12.0 ps at FF, 63.03 mW, 508,183 um).
 
+The top's release run
+---------------------
+
+``make signoff-top -o top CPUS=0-13 SIGNOFF_FLAGS=--release`` on the
+rebuilt top (c932899; ``signoff run signoff/dru_top.toml -j 12 --release``,
+5,916 s, beside the project's checks)::
+
+    PASS  slack        42 of 42 items passed, 3334 s
+    PASS  clocks       10 of 10 items passed, 4484 s
+    PASS  ir           2 of 2 items passed, 5243 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... cell_area_um2=5638.8 wire_length_um=9.8395e+05 power_mw=350.29
+             period_ns=0.909 setup_slack_ns=0.012529 hold_slack_ns=0.000991 ...
+    SIGNOFF PASS dru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +12.5 ps at SS, hold +1.0 ps at FF (+27.7 ps at SS), clock pin slew
+53.2 ps at TT, port skew 21.6 ps, IR drop 9.48 mV (1.35%), DRC on 363 of
+1,813 windows with 734,993 markers in 18 stock rules (not judged). The
+record check compared the run with the fifth pass's figures in
+runs/signoff.csv (within 2%), since a release run does not record; the
+engine's rows of runs/signoff.csv are the rebuild's (its ``--record`` run).
+
+Against the recorded pair (engine 16e2489, top fifth pass after both ECO
+rounds, 6f243fb)::
+
+                          recorded pair     clean rebuild
+    engine setup (SS)        +27.3 ps         +10.5 ps
+    engine hold (FF)         +11.9 ps         +12.0 ps
+    engine power             62.92 mW         63.03 mW
+    top setup (SS)           +17.7 ps         +12.5 ps
+    top hold (FF)             +1.6 ps          +1.0 ps
+    top wire                984,238 um       983,948 um
+    top IR drop               1.38%            1.35%
+    clock report skew (SS)   151.9 ps         155.3 ps
+
+Of ``make signoff``'s three parts, the engine's and the top's sign-off pass
+(``--record`` and ``--release`` for the engine, ``--release`` for the top),
+and the project's checks fail on the clock report alone (S7).
+
 Repeat of the recorded engine
 -----------------------------
 
@@ -301,15 +340,11 @@ that of the rebuild, not of 16e2489.
 Open
 ----
 
-- The top's second ECO round, again (above: its hold repair left 35
-  routing violations), its final stage, the hand-off, ``signoff run`` on
-  the top and the project's scripts; then the README's targets table from
-  this run, and release 1.0.
-  The clock report fails on the skew across both levels (review row S7,
-  151.9 ps at SS on the recorded pair; the engine's own tree alone spans
-  more than the limit, runs/top-fifth-pass.rst), so ``make signoff`` ends
-  with "signoff failed: scripts" even where both sign-off runs pass.
-- To go on in the same worktree: ``make -j3 signoff -o signoff-engine
-  CPUS=0-13 SIGNOFF_FLAGS=--record`` (the engine's verdict file is kept in
-  build/signoff/dru_engine.verdict); on a new machine ``make -j3 signoff``
-  from the start.
+- S7: the skew across both levels (155.3 ps at SS on the rebuild) fails the
+  clock report, so ``make signoff`` ends with "signoff failed: scripts"
+  where both sign-off runs pass. It needs the engine's own tree narrowed
+  (runs/top-fifth-pass.rst, S7 sections).
+- The engine's ECO stages of this worktree ran with flow/eco.tcl of
+  5d1ba5d (above); on a new machine ``make -j3 signoff
+  SIGNOFF_FLAGS=--record`` runs every stage, and ``signoff run ... --release``
+  follows for each level in a run of its own.

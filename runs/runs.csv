@@ -63,3 +63,4 @@ clean-top-eco2-margin5,dru_top,eco2,12.5,0,5.2,0,"35 (router, 40 passes after a 
 clean-top-eco2-margin05,dru_top,eco2,not recorded,not recorded,not recorded,0,"13 (router, after a DRT-1231 stop and a retry in the session; make stopped by flow/route_result.sh)",not recorded,clean-rebuild.rst
 clean-engine-release,dru_engine,final,10.5,0,12.0,0,"0 beyond stock rules (signoff drc); SIGNOFF PASS with --release, 29 checks",11746 (cell area),clean-rebuild.rst
 clean-top-eco2,dru_top,eco2,12.5,0,1.0,0,"0 (router, 2 passes; 3 hold buffers, 37,695 of 37,695 unchanged nets kept their wires)",5637 (cell area),clean-rebuild.rst
+clean-top-release,dru_top,final,12.5,0,1.0,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS with --release, 30 checks",5639 (cell area),clean-rebuild.rst

@@ -1,18 +1,18 @@
 name,figure,value
 dru_engine,bench_block_cycles,12.8
 dru_engine,bench_equal_block_cycles,12.9
-dru_engine,cell_area_um2,11720.7
+dru_engine,cell_area_um2,11746
 dru_engine,core_area_um2,23148.2
 dru_engine,die_area_um2,24492.6
 dru_engine,excepted_endpoints,0
 dru_engine,exceptions,2
-dru_engine,hold_slack_ns,0.011921
+dru_engine,hold_slack_ns,0.012016
 dru_engine,period_ns,0.909
-dru_engine,power_mw,62.916
-dru_engine,setup_slack_ns,0.027309
+dru_engine,power_mw,63.027
+dru_engine,setup_slack_ns,0.010528
 dru_engine,synth_cells,63173
 dru_engine,timed_endpoints,55034
-dru_engine,wire_length_um,505457
+dru_engine,wire_length_um,508183
 dru_top,bench_block_cycles,12.8
 dru_top,bench_equal_block_cycles,12.9
 dru_top,cell_area_um2,5648

@@ -6,24 +6,17 @@ against an inter-view window and a temporal window, with the HEVC 8-tap luma fil
 and a lambda-weighted vector cost. Four hardened refinement engines (`dru_engine`) sit around twelve
 window SRAM banks and their crossbar in `dru_top`, in ASAP7 at 1.1 GHz (909 ps).
 
-![Routed top level, fifth pass: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_fifth_pass.png)
+![Routed top level, clean rebuild: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_clean_rebuild.png)
 
-**Both levels are signed off on their routed databases.** `dru_engine`: its third pass, routed clean and
-repaired in two routed ECO rounds, gives SIGNOFF PASS (runs/engine-third-pass.rst, commit 16e2489).
-`dru_top`: the fifth pass (runs/top-fifth-pass.rst, flow of 3a1c8d6), restarted from the fourth pass's
-global placement with port buffers held near their ports, leaf clock buffers moved to their registers and
-slew and hold repaired on the global route, routed clean, then two routed ECO rounds: L to SL swaps on 155
-slow nets (every wire kept, b6db521) and a clock buffer beside each of two registers whose clock pins read
-over 60 ps at TT (2 nets rerouted, 876d8d4). A full `signoff run` of that database
-(build/signoff/dru_top_eco2, 876d8d4) passed 28 checks and failed only on the two pending rows for clock
-pin slew, which nothing failed under any more; they are removed (6f243fb), so signoff/pending holds no
-sign-off row (it holds one row under the project's own key, the clock report's S7 miss).
-A full run with the empty list gives **SIGNOFF PASS dru_top**: 29 checks passed (build/signoff/dru_top_pass,
-commit 6f243fb; setup +17.7 ps at SS, hold +1.6 ps at FF, clock pin slew 43.8 ps at TT, IR 1.38%).
-Open: the skew across both levels (151.9 ps at SS against 100, review row S7, missed by five passes), for
-which the project's clock report fails, and `make signoff` from a clean checkout with release 1.0
-(runs/clean-rebuild.rst: the flow does not repeat exactly past the engine's tree stage, so a clean
-rebuild is a database of its own and is signed off afresh).
+**Release 1.0 is the clean rebuild, and it is not signed off in the specification's sense.** `make signoff`
+was run from a clean checkout, its sign-off runs partly by hand (a worktree with an empty build folder, runs/clean-rebuild.rst, flow of commit
+c932899): `dru_engine` gives **SIGNOFF PASS** (27 checks; its `--release` run, 29 checks), `dru_top` gives
+**SIGNOFF PASS** on its `--release` run (30 checks; setup +12.5 ps at SS, hold +1.0 ps at FF), and every project script passes except the clock report. The skew across both levels reads
+155.3 ps at SS against 100 ps (review row S7; fifth pass 151.9 ps, best 122 ps on the second pass): five
+passes, three tree trials and this rebuild have missed it, because one engine's registers alone read about
+110 ps early to late (runs/top-fifth-pass.rst, S7 sections). The miss stays in signoff/pending under the project's key
+`clock-report` with its cause. The figures below are the rebuild's unless a row says otherwise; earlier
+passes, among them the fifth pass that first gave SIGNOFF PASS at both levels (6f243fb), are in runs/.
 RTL is frozen at commit b7136c9.
 
 ## Documents
@@ -51,32 +44,30 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Mutants caught, engine | 85% of 30, 70% of 20 in control | 96.7%, 80% in control | build/signoff/dru_engine, runs/first-full-pass.rst, dde043b |
 | Engine cells at synthesis | planned 28,000 in the requirements, about 63,000 in doc/plan.rst (locked 56,000, at most 1.5 times) | 63,173, 13,535 flops | build/signoff/dru_engine size, runs/signoff.csv, 16e2489 |
 | Top cells at synthesis, engines apart | planned 17,000 (locked 34,000) | 21,554, 6,417 flops | `signoff run signoff/dru_top.toml` size, runs/signoff.csv, 650b0b2 |
-| SLVT share per level | at most 35% | engine 2.7% of 63,870 cells, top 2.6% of 25,099 (routed pair: signed-off engine, top with both ECO rounds); level report passes | `make script-checks SCRIPT_STAGE=final`, 876d8d4 |
-| Four-state reset check (RTL) | readies low in reset, known after | passes: 16 reset cycles, readies low in reset, known for 200 cycles after | `make fourstate`, 76a4ed4 |
-| Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine**: 28 checks passed (drc, lvs, ir, slack, clocks, electrical, gatesim, equiv, mutants and the rest); not applicable: frozen, antenna, rebuilt, levels, faults, record | `signoff run signoff/dru_engine.toml -j 5 --record`, build/signoff/dru_engine, runs/engine-third-pass.rst, 16e2489 |
-| Engine routed setup and hold, every mode and corner | clean | setup +27.3 ps at SS, hold +11.9 ps at FF; sign-off slack 36 of 36 items | same run, 16e2489 |
-| Engine detailed route | no violation | 0 after 6 passes (82 min, 8 threads), 504,979 um; both ECO rounds 0 | runs/engine-third-pass.rst, 16e2489 |
-| Engine power at 1.1 GHz, workload | recorded | 62.9 mW | runs/signoff.csv, 16e2489 |
-| Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,721 um2 | runs/signoff.csv, 16e2489 |
-| Top full sign-off, fifth pass routed | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 26 checks passed; failed: slack and clocks, each on a pending row (hold, port skew) that nothing failed under any more (rows removed), and clocks on clock pin slew at TT (69.3 ps, 2 pins); open: electrical (1 slew pin, 325.1 ps at SS); N/A: frozen, antenna, rebuilt, faults, record | `signoff run signoff/dru_top.toml -j 12 --record`, build/signoff/dru_top, runs/top-fifth-pass.rst, 3a1c8d6 |
-| Top full sign-off, fifth pass with its swap ECO | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 27 checks passed; failed: electrical, only on its pending slew row (now removed); open: clocks (clock pin slew 69.3 ps at TT on 2 of 6,417 pins) | `signoff run signoff/dru_top.toml -j 12 --record --out build/signoff/dru_top_eco5`, runs/top-fifth-pass.rst, b6db521 |
-| Top full sign-off, fifth pass with both ECO rounds, pending list empty | SIGNOFF PASS | **SIGNOFF PASS dru_top**: 29 checks passed (drc, lvs, ir, slack 42 of 42, clocks 10 of 10, electrical 13 of 13, gatesim, equiv, mutants, bench, levels, goals and the rest); not applicable: frozen, antenna, rebuilt, faults, record | `signoff run signoff/dru_top.toml -j 14 --record --out build/signoff/dru_top_pass`, 7,820 s, runs/top-fifth-pass.rst, 6f243fb |
-| Top full sign-off, second ECO round, pending rows still listed | SIGNOFF PASS | not passed: SIGNOFF FAIL dru_top, 28 checks passed; failed: clocks, only on its two pending rows for clock pin slew, which nothing failed under (rows removed in 6f243fb) | `signoff run signoff/dru_top.toml -j 12 --record --out build/signoff/dru_top_eco2`, runs/top-fifth-pass.rst, 876d8d4 |
-| Top routed ECO | setup kept, slew and clocks repaired, routed clean | fifth pass, first round: 155 L drivers of nets over 300 ps (flow's extraction) swapped to SL, every wire kept; second round: a BUFx8 SL clock buffer beside each of the 2 registers whose clock pins read over 55 ps at SS, 4 nets changed, detailed route 30, 2, 1, 0 violations in 4 passes (35 min), 37,772 of 37,772 unchanged nets kept their wires; setup +17.7 ps and hold +1.6 ps after it. Fourth pass: buffering ECOs did not converge in the west channel (3,278 violations after 64 passes; 7,096 after one), not kept | `make top-eco -o top-route`, b6db521; `make top-eco2 -o top-eco`, 876d8d4; runs/top-fifth-pass.rst, runs/top-fourth-eco.rst |
-| Top routed setup and hold, every mode and corner | clean | fifth pass with both ECO rounds: met everywhere; setup +17.7 ps (SS), hold +1.6 ps (FF, window_bank[10] select to its SRAM's ce_in); slack 42 of 42 items | build/signoff/dru_top_eco2, 876d8d4 |
-| Top detailed route, global route | no violation, no overflow | fifth pass: global route overflow 0, no pin over the slew limit on its estimate after the second repair; detailed route 0 violations after 9 passes (60 min, 14 threads), 984,294 um (fourth pass 0 after 7, 982,591 um) | runs/top-fifth-pass.rst, 3a1c8d6 |
-| Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | fifth pass with both ECO rounds: port skew and clock pin slew pass at every corner in both modes (swap ECO alone: 69.3 ps at TT on 2 of 6,417 pins, issue_descriptor[35] and load_pair[0], each the far end of a leaf wire) | build/signoff/dru_top_eco2 clocks, 876d8d4; build/signoff/dru_top_eco5, b6db521 |
-| Top electrical | clean | fifth pass with both ECO rounds: 13 of 13 items pass; routed before the ECO rounds: 1 slew pin at SS (place12983/Y, 325.1 ps against 320), fourth pass 164 (worst 421.5 ps) | build/signoff/dru_top_eco2, 876d8d4; build/signoff/dru_top, 3a1c8d6 |
-| Top routed timing, flow's own report | clean | fifth pass with both ECO rounds: setup met at SS (+17.7 ps) and FF; hold met at SS (+27.8 ps) and FF (+1.6 ps) | build/dru_top/final_report.txt, runs/top-fifth-pass.rst, 876d8d4 |
-| Top LVS, grid, placement, power, bench, gatesim, equivalence and the rest | clean, recorded | fifth pass: lvs 7 of 7, grid 7 of 7, placement 4 of 4, power 3 of 3 (350.7 mW on the workload), bench 15 of 15, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, structure, crossings, mutants, coverage, sdc 20 of 20, constrained 19 of 19, exceptions, corners 11 of 11, parasitics 3 of 3, macros 11 of 11, routing 6 of 6, levels, goals 4 of 4 pass | build/signoff/dru_top, 3a1c8d6 |
-| Top static IR drop | at most 2.0% | fifth pass: VDD 8.76 mV (1.25% of 0.7 V), VSS 9.67 mV (1.38%), passes (fourth pass 1.39%) | build/signoff/dru_top ir, 3a1c8d6 |
-| Top DRC | clean (no rule beyond those stock blocks break) | fifth pass: passes on 363 of 1,813 windows (734,341 markers in 18 stock rules, not judged), with the final stage's M9 split | build/signoff/dru_top drc, 3a1c8d6 |
-| Window read, request port register to input register | at most 6 cycles for every bank | fifth pass with both ECO rounds: 6 stages on all 48 engine and bank paths, worst stage slack 83.5 ps at SS (fourth pass 106.9 ps) | `make script-checks SCRIPT_STAGE=final` on the top's second ECO round, 876d8d4 |
-| Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: res out setup +28.0 ps at SS, win_rsp hold +8.4 ps at FF (doc/integration.rst, Check against flat timing) | `make handoff -o engine -o top` on the engine of 16e2489 and the top's second ECO round, build/handoff/budgets, 876d8d4 |
-| Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the best routed pair (engine signed off; the top's fifth pass after both ECO rounds) | `make handoff -o engine -o top`, build/handoff, 876d8d4 |
-| Flat timing of both routed levels | clean | top with both ECO rounds and the signed-off engine: func SS setup +10.8 ps, hold +27.8 ps; func FF hold +1.6 ps; shift SS hold +31.3 ps; shift FF hold +1.6 ps: passes in every run (fourth pass: FF hold -8.9 ps) | `make script-checks SCRIPT_STAGE=final`, build/scripts/flat_timing, 876d8d4 |
-| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | fifth pass with both ECO rounds: SS 375.9 to 527.8 ps, skew 151.9 ps; FF 259.7 to 393.3 ps, skew 133.6 ps (fourth 154.3 ps, third 189.9 ps, second 122 ps, first 157.8 ps): missed | same run, 876d8d4 |
-| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern), signed-off engine with the top's second ECO round | same run, 876d8d4 |
+| SLVT share per level | at most 35% | engine 2.7% of 63,870 cells, top 2.5% of 25,109 (placed databases of the rebuild); level report passes | `make -j3 signoff` (script checks), c932899 |
+| Four-state reset check (RTL) | readies low in reset, known after | passes: 16 reset cycles, readies low in reset, known for 200 cycles after | `make -j3 signoff` (script checks), c932899 |
+| Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine**: 27 checks passed (drc, lvs, ir, slack 36 of 36, clocks 10 of 10, electrical 13 of 13, gatesim 24 of 24, equiv, mutants, bench, coverage and the rest); with `--release` 29 (record 16 of 16, goals); not applicable: frozen, antenna, rebuilt, levels, faults | clean rebuild: `make -j3 signoff` (`signoff run signoff/dru_engine.toml -j 5 --record`), then `signoff run signoff/dru_engine.toml -j 5 --release` at bf564cd; runs/clean-rebuild.rst |
+| Engine routed setup and hold, every mode and corner | clean | setup +10.5 ps at SS, hold +12.0 ps at FF (shift: +27.3 ps hold at SS) | same runs |
+| Engine detailed route | no violation | 0 after 8 passes (5,457 s, 8 threads), 508,183 um after both ECO rounds (each 0) | runs/clean-rebuild.rst |
+| Engine power at 1.1 GHz, workload | recorded | 63.03 mW (14.6 mW clock, 19.8 mW in the macros) | same runs |
+| Engine static IR drop | at most 1.0% | 0.67% (4.71 mV) | same runs |
+| Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,746 um2 | same runs |
+| Top full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_top** with `--release`: 30 checks passed (drc, lvs 7 of 7, ir, slack 42 of 42, clocks 10 of 10, electrical 13 of 13, gatesim 24 of 24, equiv, mutants, bench, coverage, levels, goals 4 of 4, record 18 of 18 and the rest); not applicable: frozen, antenna, rebuilt, faults | clean rebuild: `make signoff-top -o top SIGNOFF_FLAGS=--release` (`signoff run signoff/dru_top.toml -j 12 --release`), c932899, 5,916 s; runs/clean-rebuild.rst |
+| Top routed setup and hold, every mode and corner | clean | met everywhere: setup +12.5 ps at SS (u_engine2 res_valid to res_data[41]), hold +27.7 ps at SS and +1.0 ps at FF in func and shift; slack 42 of 42 items | same run |
+| Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | pass at every corner in both modes: port skew 21.6 ps, clock pin slew 53.2 ps at TT (the flow's worst pin, bank_read_data[1397], read the same; no clock pin buffer) | same run |
+| Top electrical, LVS, grid, placement, bench, gatesim, equivalence and the rest | clean | electrical 13 of 13, lvs 7 of 7, grid 7 of 7, placement 4 of 4, routing 6 of 6, macros 11 of 11, bench 15 of 15, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, structure, crossings, mutants, coverage, sdc 20 of 20, constrained 19 of 19, exceptions, corners 11 of 11, parasitics 3 of 3 pass | same run |
+| Top static IR drop | at most 2.0% | 9.48 mV (1.35% of 0.7 V) on the worst rail, passes (estimate: SRAMs at their stated power) | same run |
+| Top DRC | clean (no rule beyond those stock blocks break) | passes on 363 of 1,813 windows (734,993 markers in 18 stock rules, not judged), with the final stage's M9 split | same run |
+| Top power at 1.1 GHz, workload | recorded | 350.3 mW, each engine at 63.03 mW (estimate: SRAM power as stated) | same run |
+| Top detailed route, global route | no violation, no overflow | global route overflow 0; detailed route 0 violations after 8 passes (3,740 s, 14 threads), 983,946 um | runs/clean-rebuild.rst |
+| Top routed ECO | setup kept, hold repaired, routed clean | first round: 165 L drivers of slow nets swapped to SL, every wire kept; second round: 3 hold buffers for the 3 endpoints under 0 ps at FF (worst -8.2 ps), detailed route 6 then 0 violations (2,196 s), 37,695 of 37,695 unchanged nets kept their wires; two earlier tries of the second round ended at 35 and 13 violations after DRT-1231 stops (not kept) | runs/clean-rebuild.rst, c932899 |
+| Top routed timing, flow's own report | clean | setup +12.5 ps at SS, hold +12.4 ps at SS and +1.0 ps at FF | build/dru_top/final_report.txt of the rebuild, c932899 |
+| Window read, request port register to input register | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths, worst stage slack 88.0 ps at SS | runs/reports/window_read_clean_rebuild.txt, `make -j3 signoff`, c932899 |
+| Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs (build/handoff/budgets) | `make -j3 signoff` (hand-off), c932899 |
+| Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the rebuilt pair; 627 engine and 566 top ports in the pin order files | `make -j3 signoff` (hand-off), build/handoff, c932899 |
+| Flat timing of both routed levels | clean | func SS setup +10.5 ps, hold +27.7 ps; func FF hold +1.0 ps; shift SS hold +27.7 ps; shift FF hold +1.0 ps: passes in every run | `make -j3 signoff` (script checks), build/scripts/flat_timing, c932899 |
+| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | SS 396.5 to 551.8 ps, skew 155.3 ps; FF 272.7 to 397.6 ps, skew 124.9 ps: missed (fifth pass 151.9 ps, fourth 154.3 ps, third 189.9 ps, second 122 ps, first 157.8 ps) | runs/reports/clock_report_clean_rebuild.txt, same run |
+| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern) on the rebuilt pair | `make -j3 signoff` (script checks), c932899 |
 | Engine outline | die at most 24,500 um2 | die 137.862 x 177.660 um (24,493 um2), core 133.5 x 173.3 um at 54.0% start utilization | runs/signoff.csv, fc563c7 |
 | Top outline | die at most 178,800 um2, width over height 1.330 to 1.337 | die 488.16 x 366.12 um (178,725 um2, 1.3333) | runs/signoff.csv, 650b0b2 |
 | Channel between engines on one side | at most 12 um | 6.4 um | runs/top-first-placement.rst, 64ecf3d |
@@ -98,8 +89,9 @@ RTL freeze: the RTL in rtl/ is frozen at commit b7136c9. From here on every RTL 
 review row or failing test that needs it.
 
 Engine (runs/engine-third-pass.rst): M5 straps at 2.7 um, a clock balance after the tree (sinks 350.9 to
-373.9 ps), a derived technology LEF with the kit's V1 corner spacing, and two routed ECO rounds. Final
-timing on the extracted wires: setup +27.3 ps at SS, hold +11.9 ps at FF.
+373.9 ps), a derived technology LEF with the kit's V1 corner spacing, and two routed ECO rounds. The
+third pass (16e2489) gave setup +27.3 ps at SS and hold +11.9 ps at FF; the clean rebuild of the same flow
+gives +10.5 ps and +12.0 ps.
 
 Top (runs/top-second-pass.rst, runs/top-third-pass.rst): the second pass, on the routed engine's views,
 routed clean but ended at -70.6 ps setup and -32.5 ps hold. Trials of this pass found why: the global-route
@@ -118,11 +110,12 @@ the global route aimed 35% below the limit from the measured ratio of routed to 
 hold repaired again after the timing repair there. Two routed ECO rounds follow: L to SL swaps of the
 drivers of slow nets (every wire kept), then a clock buffer beside each register whose clock pin reads over
 55 ps at SS, with only those nets routed again (flow/settings/dru_top.eco2.tcl). The final stage reads the
-second round (`TOP_ROUTED ?= eco2`). Since 5d1ba5d the second round also repairs hold with hold buffers
-alone (0.5 ps of margin since bf564cd, none for setup or slew), which the clean rebuild's top needs
-(-8.2 ps at FF on three endpoints after its first round, runs/clean-rebuild.rst); the fifth pass's
-signed-off database was made before that. Since f07eaf2 the route and both ECO stages fail when the
-router's last pass in their log left violations (flow/route_result.sh).
+second round (`TOP_ROUTED ?= eco2`). For the clean rebuild the second round also repairs hold with hold
+buffers alone (0.5 ps of margin, none for setup or slew), gives a clock pin its own buffer only above
+60 ps at SS (about 55.7 ps at TT on these leaf wires), and routes the crossbar's scan enable net from no
+wire, because ripping up its old wire stopped two tries at DRT-1231 (runs/clean-rebuild.rst, c932899).
+The route and both ECO stages fail when the router's last pass in their log left violations
+(flow/route_result.sh, f07eaf2).
 
 Reproduction: each stage keeps the thread count of the run that made the recorded database (Makefile,
 THREADS_LEVEL_STAGE; give CPUS 14 cores). Even so the flow does not repeat exactly past the engine's tree
@@ -131,32 +124,23 @@ own.
 
 Open:
 
-- Both levels give SIGNOFF PASS on their routed databases (engine 16e2489, top 6f243fb); neither has yet
-  passed from a clean checkout (below). signoff/pending holds one row, under the project's own key
-  `clock-report` (S7, below), which the sign-off command does not read.
-- Skew across both levels (doc/design_review.rst, row S7): no pass has met 100 ps; the fifth pass reads
-  151.9 ps at SS and 133.6 ps at FF (second pass 122 ps, the best). Five passes have missed it, so it stays
-  open with its best figure; the top's registers and SRAM clock pins spread 375.9 to 509.95 ps at SS in the
-  flow's own report, so the next step is the top's tree itself. The project's clock report fails on it, and
-  so `make signoff` ends with "signoff failed: scripts". The top's tree read driver by driver
-  (runs/top-fifth-pass.rst, "S7: the top's tree, driver by driver"; runs/reports/clock_tree_fifth_eco2.txt):
-  the spread is built above the leaves, and the tree stage's branch balance, judged on placement
-  estimates, leaves its delayed branches late on the routed wires. What limits S7 is the engine's own tree:
-  its routed view spans 245.1 to 302.0 ps at SS, so with the report's 5% on each side one engine's
-  registers alone read 108.1 to 110.5 ps early to late (build/scripts/clock_report/SS.txt of 876d8d4);
-  no top tree can meet 100 ps until the engine's tree is narrowed, which reopens the signed-off engine.
-  Three tree trials at the top (runs/top-fifth-pass.rst, not in the flow) halved the top's spread on a
-  global route at best (46.4 ps) and showed that a balance on placement estimates does not carry to it.
-- Flat timing, scan shift, window read, four-state and the level report pass on the routed pair (876d8d4).
-- `make signoff` from a clean checkout and release 1.0 (runs/clean-rebuild.rst): a clean worktree (started
-  at 1eb4cba, moved to 2f242aa, whose stage inputs are the same) rebuilt the engine from an empty build
-  folder, and its sign-off gives **SIGNOFF PASS dru_engine**, 27 checks (setup +10.5 ps at SS, hold +12.0 ps
-  at FF, 63.03 mW; a database of its own, since the flow does not repeat exactly past the tree stage). The
-  top rebuilt to its route (0 violations in 8 passes) and first ECO round, which read -8.2 ps of hold at FF
-  on three endpoints; its second round, now with hold repair (10 hold buffers), ended with 35 routing violations
-  (shorts at the west port pins among them), so the run was stopped before the top's sign-off; the
-  round's hold repair is to be narrowed and the ECO stage made to fail on violations left, and the
-  release waits for the top's sign-off and the project's checks from this rebuild.
+- Skew across both levels (doc/design_review.rst, row S7): no database has met 100 ps. The clean rebuild
+  reads 155.3 ps at SS and 124.9 ps at FF (fifth pass 151.9 ps, second pass 122 ps, the best), so the
+  project's clock report fails and `make signoff` ends with "signoff failed: scripts" where both sign-off
+  runs pass. It stays in signoff/pending under the project's own key `clock-report` (which the sign-off
+  command does not read) with its best figure and cause. What limits it is the engine's own tree: its
+  routed view spans 245.1 to 302.0 ps at SS, so with the report's 5% on each side one engine's registers
+  alone read 108.1 to 110.5 ps early to late (fifth pass; 112 ps on the rebuild,
+  runs/reports/clock_report_clean_rebuild.txt), and no top tree can meet 100 ps until the engine's tree is
+  narrowed, which reopens the signed-off engine. The top's tree read driver by driver
+  (runs/top-fifth-pass.rst, S7 sections; runs/reports/clock_tree_fifth_eco2.txt) builds its spread above
+  the leaves, and three tree trials at the top (not in the flow) halved the top's own spread on a global
+  route at best (46.4 ps).
+- The rebuild's engine ECO rounds ran with flow/eco.tcl as it stood at 5d1ba5d and were not run again
+  after c932899 added `eco_reroute_pins`, which only the top's second round sets (`-o engine-eco -o
+  engine-eco2`; runs/clean-rebuild.rst). On a new machine `make -j3 signoff` runs every stage.
+- `SIGNOFF_FLAGS` takes `--record` or `--release`, one at a time: the sign-off command refuses both in
+  one run.
 - The engine is about twice the requirements' planned size at every POSITIONS value (runs/positions.rst);
   doc/plan.rst gives the corrected plan of about 63,000 cells.
 - Four top mutants survive; each is equivalent under the interface (runs/top-mutants.rst), and the score
@@ -182,6 +166,6 @@ LEF, Liberty, netlist, SPEF and SDC of both levels, pin order files and the port
 build/handoff), `make signoff` (every level from a clean checkout to GDS, `signoff run` on both levels and
 the project's own checks; each part writes its verdict to build/signoff/PART.verdict and the target reads
 the three; `make -j3 signoff` runs the engine's sign-off beside the top's flow and the top's sign-off beside
-the hand-off and the project's checks; `SIGNOFF_FLAGS="--release --record"` passes options to both sign-off runs), `make script-checks` and `make script-checks-bad` (the project's own checks and
+the hand-off and the project's checks; `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` passes that option to both sign-off runs), `make script-checks` and `make script-checks-bad` (the project's own checks and
 the cases each must catch), `make model-test`, `make vectors`. Build results go in `build/`; `make`
 rebuilds them from the committed files.
