@@ -146,8 +146,8 @@ with skew within 100 ps. The figures to balance to are those of the clock
 report on the signed routed netlists (``make clock-report
 SCRIPT_STAGE=final``, files ``build/scripts/clock_report/SS.txt`` and
 ``FF.txt``), whose line for all sinks gives the insertion range and the
-skew. On the release 1.0 pair they read 396.5 to 551.8 ps at SS (mean of
-the groups about 430 to 510 ps) and 272.7 to 397.6 ps at FF, so the skew
+skew. On the release 1.0 pair they read 396.5 to 551.8 ps at SS and 272.7
+to 397.6 ps at FF, so the skew
 (155.3 ps at SS) misses the limit (runs/reports/clock_report_clean_rebuild.txt).
 
 Reset
