@@ -85,6 +85,11 @@ project's own checks (four-state reset, scan shift, flat timing, clock insertion
 level report). `make ci` passed on a clean checkout of 46367de with an empty HOME (28 minutes), and `.ci/run` passed on a clean worktree of 3ba13b1 with an empty HOME on three cores (CPUS=12-14); `make ci`
 passed again on a clean worktree of a50cbfb with an empty HOME on one core (CPUS=14, about 65 minutes).
 
+Release 1.0 (tag `1.0`): the clean rebuild of c932899, whose engine and top each give SIGNOFF PASS with
+`--release`, the hand-off set made from it, and the window read and clock reports of its routed pair
+(runs/reports/window_read_clean_rebuild.txt, runs/reports/clock_report_clean_rebuild.txt). It is not
+signed off in the specification's sense, because the clock report fails on S7 (below).
+
 RTL freeze: the RTL in rtl/ is frozen at commit b7136c9. From here on every RTL change names the report,
 review row or failing test that needs it.
 
