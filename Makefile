@@ -19,6 +19,7 @@ export CPUS THREADS
 # THREADS_LEVEL_STAGE overrides one stage; the count is no input of the
 # stage's stamp.
 THREADS_dru_engine_eco2 ?= 5
+THREADS_dru_engine_skew ?= 5
 THREADS_dru_engine_final ?= 5
 THREADS_dru_engine_abstract ?= 5
 THREADS_dru_top_floorplan ?= 10
@@ -30,6 +31,8 @@ THREADS_dru_top_global_route ?= 14
 THREADS_dru_top_route ?= 14
 THREADS_dru_top_eco ?= 3
 THREADS_dru_top_eco2 ?= 14
+THREADS_dru_top_eco3 ?= 14
+THREADS_dru_top_skew ?= 8
 THREADS_dru_top_final ?= 14
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -47,9 +50,9 @@ PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all engine top abstract abstract-early handoff signoff libs ci early check-floorplan check-floorplan-top check-floorplan-bad clean model-test vectors \
   engine-synth engine-floorplan engine-pdn engine-global-place engine-place \
-  engine-cts engine-global-route engine-route engine-eco engine-eco2 engine-final \
+  engine-cts engine-global-route engine-route engine-eco engine-eco2 engine-eco3 engine-skew engine-final \
   top-synth top-floorplan top-pdn top-global-place top-place \
-  top-cts top-global-route top-route top-eco top-eco2 top-final
+  top-cts top-global-route top-route top-eco top-eco2 top-eco3 top-skew top-final
 
 all: engine top
 
@@ -80,8 +83,15 @@ KIT_GDS := $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 # runs/top-fifth-pass.rst); the third and fourth passes' buffering ECOs
 # did not converge in the engine channels (runs/top-third-eco.rst,
 # runs/top-fourth-eco.rst).
-ENGINE_ROUTED ?= eco2
-TOP_ROUTED ?= eco2
+ENGINE_ROUTED ?= skew
+TOP_ROUTED ?= skew
+SKEW_SOURCE_dru_engine := eco2
+SKEW_SOURCE_dru_top := eco3
+# The top's skew ECO reads the routed engine in a flat session of both levels.
+SKEW_INPUTS_dru_top := build/dru_engine/final.odb flow/clock_skew_blocks.tcl scripts/flat_load.tcl scripts/export_level.tcl constraints/dru_top.func.sdc
+SKEW_FLAT_dru_top := && env LEVEL=dru_engine DATABASE=build/dru_engine/final.odb OUT=build/dru_top/skew_flat/dru_engine $(OPENROAD) scripts/export_level.tcl \
+  && env LEVEL=dru_top DATABASE=build/dru_top/$(SKEW_SOURCE_dru_top).odb OUT=build/dru_top/skew_flat/dru_top $(OPENROAD) scripts/export_level.tcl \
+  && env MODE=func CORNER=SS NETLISTS=build/dru_top/skew_flat OUT=build/dru_top/skew_flat sta -no_splash -exit flow/clock_skew_blocks.tcl
 
 # Stages of one level: $(1) is the level, $(2) its short name, $(3) the target
 # that makes the views of the levels below it, $(4) those views, $(5) their GDS,
@@ -147,6 +157,28 @@ $(2)-eco2: $(2)-eco
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=eco $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco ECO_NAME=eco2 $$(OPENROAD) flow/eco.tcl'
 	@flow/route_result.sh build/$(1)/logs/eco2.log
+
+# A third ECO round on the second round's database, for levels with
+# flow/settings/LEVEL.eco3.tcl: at the top it moves one late clock subtree
+# to a nearer driver and delays one engine's clock pin (runs/clock-skew-eco.rst).
+$(2)-eco3: $(2)-eco2
+	@STAGE_THREADS=$$(THREADS_$(1)_eco3) $$(STAGE) $(1) eco3 build/$(1)/eco2.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/settings/$(1).eco3.tcl \
+	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
+	  bash -c 'env LEVEL=$(1) SOURCE=eco2 $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco2 ECO_NAME=eco3 $$(OPENROAD) flow/eco.tcl'
+	@flow/route_result.sh build/$(1)/logs/eco3.log
+
+# The clock skew ECO on the routed database of SKEW_SOURCE_LEVEL
+# (flow/clock_skew.tcl, for levels with flow/settings/LEVEL.skew.tcl): clock
+# drivers swapped from SL to their L twins, so every wire stays. It writes
+# the extraction of its source, and its three sessions plan the swaps at SS,
+# take back those on hold misses at FF and SS, and report the result. At the
+# top a flat session of both levels first gives each engine's own clock
+# latency (flow/clock_skew_blocks.tcl), from the routed engine.
+$(2)-skew: $(2)-$$(SKEW_SOURCE_$(1))
+	@STAGE_THREADS=$$(THREADS_$(1)_skew) $$(STAGE) $(1) skew build/$(1)/$$(SKEW_SOURCE_$(1)).odb flow/extract.tcl flow/clock_skew.tcl \
+	  flow/settings/$(1).skew.tcl $$(SKEW_INPUTS_$(1)) $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
+	  bash -c 'env LEVEL=$(1) SOURCE=$$(SKEW_SOURCE_$(1)) $$(OPENROAD) flow/extract.tcl $$(SKEW_FLAT_$(1)) && for phase in plan hold report; do \
+	    env LEVEL=$(1) SKEW_SOURCE=$$(SKEW_SOURCE_$(1)) PHASE=$$$$phase $$(OPENROAD) flow/clock_skew.tcl || exit 1; done'
 
 $(2)-final: $(2)-$(7)
 	@STAGE_THREADS=$$(THREADS_$(1)_final) $$(STAGE) $(1) final build/$(1)/$(7).odb flow/final.tcl flow/grid_width.tcl $(wildcard flow/settings/$(1).final.tcl) flow/timing_report.tcl flow/gds.sh \

@@ -408,6 +408,46 @@ if {$eco_buffer_repair} {
     }
   }
 
+  # clock branches moved to another driver
+  # Levels that set eco_clock_reparent give each named clock buffer a new
+  # source: a chain of count buffers of the given master from the output net
+  # of the named driver, spread evenly between that driver and the buffer.
+  # With the buffer's own driver named, the entry inserts delay ahead of it.
+  # At the top the tree builder took one subtree of 402 sinks 46 um east and
+  # back 36 um west before its leaves, and those sinks were the latest of the
+  # level by about 30 ps (runs/clock-skew-eco.rst).
+  if {[info exists eco_clock_reparent]} {
+    set reparent_buffers 0
+    foreach entry $eco_clock_reparent {
+      lassign $entry load_name driver_name master_name count
+      set load [$block findInst $load_name]
+      set driver [$block findInst $driver_name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$load eq "NULL" || $driver eq "NULL" || $master eq "NULL"} {
+        error "eco: clock reparent entry $entry names no instance or master"
+      }
+      set input [$load findITerm A]
+      set net [[$driver findITerm Y] getNet]
+      lassign [$driver getLocation] driver_x driver_y
+      lassign [$load getLocation] load_x load_y
+      for {set index 1} {$index <= $count} {incr index} {
+        incr reparent_buffers
+        set buffer [odb::dbInst_create $block $master ${eco_name}_reparent_buffer_$reparent_buffers]
+        $buffer setLocation [expr {int($driver_x + ($load_x - $driver_x) * $index / ($count + 1.0))}] \
+          [expr {int($driver_y + ($load_y - $driver_y) * $index / ($count + 1.0))}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${eco_name}_reparent_net_$reparent_buffers]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set net $output
+      }
+      $input disconnect
+      $input connect $net
+      puts "eco: $load_name fed from $driver_name through $count $master_name"
+    }
+  }
+
   # port register clocks (flow/port_clocks.tcl)
   if {[info exists eco_port_clock_late]} {
     source flow/port_clocks.tcl

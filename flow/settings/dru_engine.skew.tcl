@@ -1,0 +1,23 @@
+# The engine's clock skew ECO (make engine-skew, flow/clock_skew.tcl) on the
+# second ECO round's routed database.
+#
+# The routed engine's tree reads 337.3 to 387.3 ps at SS on its extracted
+# wires (late arrivals, the engine alone with its clock port's driving cell;
+# runs/engine-skew.rst): the free register tree 337.3 to 374.0 ps, the
+# patch rows' gated branches up to 387.3 ps. With the clock report's 5% OCV
+# on each side one engine's registers alone read about 110 ps from early to
+# late at the top, over the 100 ps limit across both levels (review row S7).
+# passes of swaps; each raises a sink by about one step at most
+set clock_skew_passes 12
+# a swap's step in ps at SS, as the room a sink needs for it (4 to 6 ps on
+# the leaf buffers)
+set clock_skew_step 6
+# how far past the latest late arrival before the ECO a sink may go, ps
+set clock_skew_tolerance 0.5
+# Setup at SS and hold at FF and SS stay above these (ps) on every path whose
+# clock the ECO delayed. Flat timing reads hold inside the engine 4 to 6 ps
+# worse than the engine alone ('signoff help closing'), so hold keeps 8 ps.
+set clock_skew_setup_margin 5
+set clock_skew_hold_margin 8
+# clock pin slew at SS, ps (sign-off holds 60 ps at TT)
+set clock_skew_pin_slew 55
