@@ -185,15 +185,19 @@ proc swappable {name} {
   return [expr {[llength [get_lib_cells -quiet */[regsub {_SL$} $master _L]]] > 0}]
 }
 
+# A driver that goes back to SL for any reason stays there (held), so that
+# the passes do not swap it again.
 set swapped [dict create]
+set held [dict create]
 proc swap_to {name flavour} {
-  global block swapped
+  global block swapped held
   set master [[[$block findInst $name] getMaster] getName]
   replace_cell $name [regsub {_(SL|L)$} $master _$flavour]
   if {$flavour eq "L"} {
     dict set swapped $name 1
   } else {
     dict unset swapped $name
+    dict set held $name 1
   }
 }
 
@@ -219,9 +223,10 @@ proc sink_chain {inst_name} {
   return {}
 }
 
-# launch and capture instance of a path, as database names: the first pin
-# of the path on a sink (the path starts at the clock port when clocks are
-# propagated) and the instance of its last pin
+# launch and capture instance of a path, as database names. A path lists its
+# pins from the endpoint back to the clock port when clocks are propagated:
+# the capture instance is the first pin's, the launch instance the first
+# sink found from the clock port on.
 proc db_name {pin} {
   set inst [$pin instance]
   if {$inst eq "NULL" || $inst eq ""} {
@@ -234,14 +239,14 @@ proc path_insts {path_end} {
   global sinks
   set pins [[$path_end path] pins]
   set launch ""
-  foreach pin $pins {
+  foreach pin [lreverse $pins] {
     set name [db_name $pin]
     if {$name ne "" && [dict exists $sinks $name]} {
       set launch $name
       break
     }
   }
-  return [list $launch [db_name [lindex $pins end]]]
+  return [list $launch [db_name [lindex $pins 0]]]
 }
 
 # Swaps on the launch side of setup misses below floor (ps) go back, one per
@@ -360,7 +365,8 @@ if {$phase eq "plan"} {
       set node [lindex $item 0]
       set up [dict get $parent $node]
       set above [expr {$up ne "" && [dict exists $spent $up] ? [dict get $spent $up] : 0.0}]
-      if {![dict exists $swapped $node] && [swappable $node] && [dict get $room $node] - $above >= $clock_skew_step} {
+      if {![dict exists $swapped $node] && ![dict exists $held $node] && [swappable $node]
+          && [dict get $room $node] - $above >= $clock_skew_step} {
         lappend chosen $node
         set above [expr {$above + $clock_skew_step}]
       }
