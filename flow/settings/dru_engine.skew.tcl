@@ -3,7 +3,7 @@
 #
 # The routed engine's tree reads 337.3 to 387.3 ps at SS on its extracted
 # wires (late arrivals, the engine alone with its clock port's driving cell;
-# runs/engine-skew.rst): the free register tree 337.3 to 374.0 ps, the
+# runs/clock-skew-eco.rst): the free register tree 337.3 to 374.0 ps, the
 # patch rows' gated branches up to 387.3 ps. With the clock report's 5% OCV
 # on each side one engine's registers alone read about 110 ps from early to
 # late at the top, over the 100 ps limit across both levels (review row S7).
