@@ -19,6 +19,7 @@ export CPUS THREADS
 # THREADS_LEVEL_STAGE overrides one stage; the count is no input of the
 # stage's stamp.
 THREADS_dru_engine_eco2 ?= 5
+THREADS_dru_engine_eco3 ?= 8
 THREADS_dru_engine_skew ?= 5
 THREADS_dru_engine_final ?= 5
 THREADS_dru_engine_abstract ?= 5
@@ -85,7 +86,7 @@ KIT_GDS := $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 # runs/top-fourth-eco.rst).
 ENGINE_ROUTED ?= skew
 TOP_ROUTED ?= skew
-SKEW_SOURCE_dru_engine := eco2
+SKEW_SOURCE_dru_engine := eco3
 SKEW_SOURCE_dru_top := eco3
 # The top's skew ECO reads the routed engine in a flat session of both levels.
 SKEW_INPUTS_dru_top := build/dru_engine/final.odb flow/clock_skew_blocks.tcl scripts/flat_load.tcl scripts/export_level.tcl constraints/dru_top.func.sdc
@@ -159,8 +160,9 @@ $(2)-eco2: $(2)-eco
 	@flow/route_result.sh build/$(1)/logs/eco2.log
 
 # A third ECO round on the second round's database, for levels with
-# flow/settings/LEVEL.eco3.tcl: at the top it moves one late clock subtree
-# to a nearer driver and delays one engine's clock pin (runs/clock-skew-eco.rst).
+# flow/settings/LEVEL.eco3.tcl: in the engine it puts delay buffers ahead of
+# early clock branches, at the top it moves one late clock subtree to a
+# nearer driver and delays one engine's clock pin (runs/clock-skew-eco.rst).
 $(2)-eco3: $(2)-eco2
 	@STAGE_THREADS=$$(THREADS_$(1)_eco3) $$(STAGE) $(1) eco3 build/$(1)/eco2.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/settings/$(1).eco3.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \

@@ -150,12 +150,18 @@ proc sink_arrivals {} {
     set early [expr {[get_property $pin arrival_min_rise] * 1.0}]
     set late [expr {[get_property $pin arrival_max_rise] * 1.0}]
     if {[dict exists $block_offsets $name]} {
+      # the offsets count from the output of the block's clock driver, the
+      # first driver of its chain
+      set driver_pin [get_pins [lindex $chain 0]/Y]
       lassign [dict get $block_offsets $name] early_offset late_offset
-      set early [expr {$early + $early_offset}]
-      set late [expr {$late + $late_offset}]
+      set early [expr {[get_property $driver_pin arrival_min_rise] + $early_offset}]
+      set late [expr {[get_property $driver_pin arrival_max_rise] + $late_offset}]
     } elseif {[dict exists $block_paths $master]} {
       set early [expr {$early + [dict get $block_paths $master min]}]
       set late [expr {$late + [dict get $block_paths $master max]}]
+    }
+    if {!($early > -1e9 && $early < 1e9 && $late > -1e9 && $late < 1e9)} {
+      error "clock_skew: no arrival at sink $name"
     }
     dict set arrivals $name [list $early $late]
   }

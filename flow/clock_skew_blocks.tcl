@@ -8,7 +8,9 @@
 # clean rebuild (runs/clock-skew-eco.rst), which is as large as the steps the
 # ECO works in. So the flat session of both levels (scripts/flat_load.tcl)
 # gives, for each block, its registers' earliest early and latest late
-# arrival less the early and late arrival at its clock pin, at SS.
+# arrival less the early and late arrival at the output of the top's buffer
+# that drives its clock pin, at SS (the block's pin is a hierarchical pin
+# here, which carries no arrival).
 
 source scripts/flat_load.tcl
 if {!$clock_tree_built} {
@@ -17,9 +19,16 @@ if {!$clock_tree_built} {
 set_propagated_clock [all_clocks]
 set result [open $out/skew_blocks.txt w]
 foreach engine $engines {
-  set pin [get_pins $engine/clk]
+  set net [get_nets -of_objects [get_pins $engine/clk]]
+  set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $pin] != 1} {
+    error "clock_skew_blocks: no single driver of $engine/clk"
+  }
   set pin_early [get_property $pin arrival_min_rise]
   set pin_late [get_property $pin arrival_max_rise]
+  if {$pin_early eq "" || $pin_late eq "" || $pin_late > 1e9 || $pin_early > 1e9} {
+    error "clock_skew_blocks: no arrival at [get_full_name $pin]"
+  }
   set early 1e30
   set late -1e30
   set count 0
@@ -39,7 +48,7 @@ foreach engine $engines {
     error "clock_skew_blocks: no clock sinks in $engine"
   }
   puts $result [format "%s %.2f %.2f" $engine [expr {$early - $pin_early}] [expr {$late - $pin_late}]]
-  puts [format "clock_skew_blocks: %s %d sinks, pin %.1f early %.1f late, sinks %.1f early to %.1f late, own tree %.1f to %.1f ps" \
+  puts [format "clock_skew_blocks: %s %d sinks, driver [get_full_name $pin] %.1f early %.1f late, sinks %.1f early to %.1f late, own tree %.1f to %.1f ps" \
     $engine $count $pin_early $pin_late $early $late [expr {$early - $pin_early}] [expr {$late - $pin_late}]]
 }
 close $result

@@ -59,6 +59,11 @@ proc path_cells {path_end} {
 # An L cell and its SL twin share footprint and pins, so these keep every
 # wire. Each round moves the L cells on the paths within the margin of
 # missing setup at SS, and a swap that makes hold at FF worse goes back.
+# find_timing_paths reads -slack_max in the constraints' unit (ps), so this
+# value in seconds selects only the paths that miss setup, and
+# eco_setup_margin acts here as 0 (found on the clock skew ECO,
+# runs/clock-skew-eco.rst). It is left so, since the recorded rounds were
+# made with it.
 set margin [expr {$eco_setup_margin * 1e-12}]
 set swapped {}
 set reverted 0
@@ -411,8 +416,12 @@ if {$eco_buffer_repair} {
   # clock branches moved to another driver
   # Levels that set eco_clock_reparent give each named clock buffer a new
   # source: a chain of count buffers of the given master from the output net
-  # of the named driver, spread evenly between that driver and the buffer.
-  # With the buffer's own driver named, the entry inserts delay ahead of it.
+  # of the named driver, placed beside the buffer, so that the driver's wire
+  # runs to the chain and the chain drives only a short one. With the
+  # buffer's own driver named, the entry inserts delay ahead of it. (A first
+  # try spread the chain evenly between driver and buffer: the BUFx4 ahead of
+  # u_engine3's pin driver then drove 48 um of wire into a BUFx16f and
+  # delayed the pin by about 40 ps instead of 15, runs/clock-skew-eco.rst.)
   # At the top the tree builder took one subtree of 402 sinks 46 um east and
   # back 36 um west before its leaves, and those sinks were the latest of the
   # level by about 30 ps (runs/clock-skew-eco.rst).
@@ -433,8 +442,7 @@ if {$eco_buffer_repair} {
       for {set index 1} {$index <= $count} {incr index} {
         incr reparent_buffers
         set buffer [odb::dbInst_create $block $master ${eco_name}_reparent_buffer_$reparent_buffers]
-        $buffer setLocation [expr {int($driver_x + ($load_x - $driver_x) * $index / ($count + 1.0))}] \
-          [expr {int($driver_y + ($load_y - $driver_y) * $index / ($count + 1.0))}]
+        $buffer setLocation $load_x $load_y
         $buffer setPlacementStatus PLACED
         set output [odb::dbNet_create $block ${eco_name}_reparent_net_$reparent_buffers]
         $output setSigType CLOCK
@@ -446,6 +454,86 @@ if {$eco_buffer_repair} {
       $input connect $net
       puts "eco: $load_name fed from $driver_name through $count $master_name"
     }
+  }
+
+  # clock delay buffers on early branches
+  # The clock skew stage (flow/clock_skew.tcl) can only slow the drivers
+  # that a sink shares with no later sink, by about 5 ps each. Levels that
+  # set eco_clock_delay_room put one eco_clock_delay_buffer ahead of each
+  # clock buffer, from the root down, whose every register and memory clock
+  # pin lies more than that many ps (at SS, late) before the level's latest,
+  # counting eco_clock_delay_step ps for each buffer put above it. The
+  # extraction gives the arrivals, and the skew stage that follows fills
+  # what is left in 5 ps steps.
+  if {[info exists eco_clock_delay_room]} {
+    set delay_master [[ord::get_db] findMaster $eco_clock_delay_buffer]
+    set latest -1e30
+    set late_of [dict create]
+    set parent_of [dict create]
+    set depth_of [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      # Hardened blocks (clock_balance_skip_masters) carry their own tree,
+      # which their pin's arrival leaves out, so they are no sinks here.
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"
+          || [string match ICG* [[[$iterm getInst] getMaster] getName]]
+          || ([info exists clock_balance_skip_masters]
+              && [[[$iterm getInst] getMaster] getName] in $clock_balance_skip_masters)} {
+        continue
+      }
+      set late [get_property $pin arrival_max_rise]
+      set latest [expr {max($latest, $late)}]
+      set chain {}
+      set net [$iterm getNet]
+      while {[set driver [eco_net_driver $net]] ne ""} {
+        set node [$driver getInst]
+        lappend chain $node
+        set input [$node findITerm CLK]
+        if {$input eq "NULL"} {
+          set input [$node findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+      }
+      set n [llength $chain]
+      for {set index 0} {$index < $n} {incr index} {
+        set node [lindex $chain $index]
+        if {![dict exists $late_of $node] || [dict get $late_of $node] < $late} {
+          dict set late_of $node $late
+        }
+        dict set depth_of $node [expr {$n - 1 - $index}]
+        dict set parent_of $node [expr {$index + 1 < $n ? [lindex $chain [expr {$index + 1}]] : ""}]
+      }
+    }
+    set spent [dict create]
+    set delay_buffers 0
+    foreach item [lsort -integer -index 1 [lmap {node depth} $depth_of {list $node $depth}]] {
+      set node [lindex $item 0]
+      set up [dict get $parent_of $node]
+      set above [expr {$up ne "" && [dict exists $spent $up] ? [dict get $spent $up] : 0.0}]
+      set room [expr {$latest - [dict get $late_of $node] - $above}]
+      set input [$node findITerm A]
+      if {$room > $eco_clock_delay_room && $up ne "" && $input ne "NULL"
+          && [string match BUF* [[$node getMaster] getName]]} {
+        incr delay_buffers
+        lassign [$node getLocation] x y
+        set buffer [odb::dbInst_create $block $delay_master ${eco_name}_clock_delay_$delay_buffers]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${eco_name}_clock_delay_net_$delay_buffers]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $output
+        [$buffer findITerm Y] connect $output
+        set above [expr {$above + $eco_clock_delay_step}]
+      }
+      dict set spent $node $above
+    }
+    puts [format "eco: %d clock delay buffers ahead of branches over %.1f ps before the latest sink (%.1f ps late)" \
+      $delay_buffers $eco_clock_delay_room $latest]
   }
 
   # port register clocks (flow/port_clocks.tcl)

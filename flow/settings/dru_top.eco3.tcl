@@ -24,7 +24,7 @@ set eco_hold_margin 0.5
 # lies under the engines' latest registers (531 ps late in flat timing).
 # u_engine3's clock pin read 196.4 ps at SS against 208.0 to 209.7 ps for
 # the other three, and its registers were the earliest of the engines: a
-# BUFx4 ahead of its pin driver delays it by about 15 ps.
+# BUFx4 beside its pin driver delays it by about 15 ps.
 set eco_clock_reparent {
   {clkbuf_4_1_0_clk_regs clkbuf_2_0_0_clk_regs BUFx12f_ASAP7_75t_SL 3}
   {u_engine3_clock engine_clock_east BUFx4_ASAP7_75t_SL 1}

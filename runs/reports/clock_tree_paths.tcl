@@ -1,12 +1,12 @@
-# Clock path of every register and macro clock pin of the top: the chain of
+# Clock path of every register and macro clock pin of a level (LEVEL): the chain of
 # drivers from the pin back to clk, with the arrival at each driver's input and
 # output (max rise, SS, the constraints' 5% late derate). Its output feeds
 # runs/reports/clock_tree_paths.py, which writes runs/reports/clock_tree_fifth_eco2.txt.
-# Usage: env LEVEL=dru_top CORNER=SS THREADS=1 SPEF=PATH OUT=FILE openroad -no_init -exit runs/reports/clock_tree_paths.tcl
+# Usage: env LEVEL=dru_top (or dru_engine) CORNER=SS THREADS=1 SPEF=PATH OUT=FILE openroad -no_init -exit runs/reports/clock_tree_paths.tcl
 source flow/load.tcl
-read_db build/dru_top/final.odb
+read_db build/$level/final.odb
 set ::clock_tree_built 1
-read_constraints constraints/dru_top.func.sdc
+read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 proc drv {pin} {
