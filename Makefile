@@ -15,7 +15,10 @@ export CPUS THREADS
 # views at 5 (runs/engine-third-pass.rst); the top's floorplan to global
 # placement at 10, its placement and tree at 8, its swap ECO at 3 and every
 # other stage from the global route on at 14 (runs/top-fourth-pass.rst,
-# runs/top-fifth-pass.rst). Give CPUS 14 cores for the top.
+# runs/top-fifth-pass.rst). The clock skew ECO's rounds (runs/clock-skew-eco.rst):
+# the engine's third round at 8, its skew stage at 5, the top's third round at
+# 7 (it ran beside the engine's), its skew stage at 8. Give CPUS 14 cores for
+# the top.
 # THREADS_LEVEL_STAGE overrides one stage; the count is no input of the
 # stage's stamp.
 THREADS_dru_engine_eco2 ?= 5
@@ -32,7 +35,7 @@ THREADS_dru_top_global_route ?= 14
 THREADS_dru_top_route ?= 14
 THREADS_dru_top_eco ?= 3
 THREADS_dru_top_eco2 ?= 14
-THREADS_dru_top_eco3 ?= 14
+THREADS_dru_top_eco3 ?= 7
 THREADS_dru_top_skew ?= 8
 THREADS_dru_top_final ?= 14
 export FLOW_HOME ?= /opt/orfs/flow

@@ -305,13 +305,13 @@ proc mend_hold {floor scene_args} {
   return $taken
 }
 
+# worst slack over every path group, in the constraints' unit (ps)
 proc worst {scene_args kind} {
   set path_ends [find_timing_paths -path_delay $kind {*}$scene_args -group_path_count 1 -endpoint_path_count 1]
   if {![llength $path_ends]} {
     error "clock_skew: no $kind path"
   }
-  # slack in the constraints' unit, ps
-  return [get_property [lindex $path_ends 0] slack]
+  return [tcl::mathfunc::min {*}[lmap path_end $path_ends {get_property $path_end slack}]]
 }
 
 # swaps already on the database (the hold and report phases read the plan's)

@@ -1,5 +1,5 @@
 # The top's third ECO round (make top-eco3), on the second round's database
-# and a fresh extraction of it: two clock branches get a new source, hold is
+# and a fresh extraction of it: one clock branch gets a new source, hold is
 # repaired as in the second round, and nothing else changes
 # (runs/clock-skew-eco.rst).
 
@@ -23,9 +23,13 @@ set eco_hold_margin 0.5
 # take about 60 ps on 11 um, so the subtree comes about 33 ps earlier and
 # lies under the engines' latest registers (531 ps late in flat timing).
 # u_engine3's clock pin read 196.4 ps at SS against 208.0 to 209.7 ps for
-# the other three, and its registers were the earliest of the engines: a
-# BUFx4 beside its pin driver delays it by about 15 ps.
+# the other three, but its own tree reads about 6 ps shorter than theirs in
+# flat timing, so its registers' latest late arrival needs about 10 ps more
+# (runs/clock-skew-eco.rst): the skew stage's swap of its private pin driver
+# gives about 5 ps of it. (A BUFx4 spread halfway up the 95 um wire from
+# engine_clock_east gave about 50 ps; beside the pin driver one buffer stage
+# would still give about 18 to 24 ps, as each of the engine's root delay
+# buffers does.)
 set eco_clock_reparent {
   {clkbuf_4_1_0_clk_regs clkbuf_2_0_0_clk_regs BUFx12f_ASAP7_75t_SL 3}
-  {u_engine3_clock engine_clock_east BUFx4_ASAP7_75t_SL 1}
 }
