@@ -17,7 +17,8 @@ export CPUS THREADS
 # other stage from the global route on at 14 (runs/top-fourth-pass.rst,
 # runs/top-fifth-pass.rst). The clock skew ECO's rounds (runs/clock-skew-eco.rst):
 # the engine's third round at 8, its skew stage at 5, the top's third round at
-# 7 (it ran beside the engine's), its skew stage at 8. Give CPUS 14 cores for
+# 14 and its skew stage at 8. The two levels' detailed routes do not fit the
+# 47 GB machine side by side (about 24 GB each). Give CPUS 14 cores for
 # the top.
 # THREADS_LEVEL_STAGE overrides one stage; the count is no input of the
 # stage's stamp.
@@ -35,7 +36,7 @@ THREADS_dru_top_global_route ?= 14
 THREADS_dru_top_route ?= 14
 THREADS_dru_top_eco ?= 3
 THREADS_dru_top_eco2 ?= 14
-THREADS_dru_top_eco3 ?= 7
+THREADS_dru_top_eco3 ?= 14
 THREADS_dru_top_skew ?= 8
 THREADS_dru_top_final ?= 14
 export FLOW_HOME ?= /opt/orfs/flow
