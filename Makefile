@@ -24,6 +24,7 @@ export CPUS THREADS
 # stage's stamp.
 THREADS_dru_engine_eco2 ?= 5
 THREADS_dru_engine_eco3 ?= 8
+THREADS_dru_engine_eco4 ?= 8
 THREADS_dru_engine_skew ?= 5
 THREADS_dru_engine_final ?= 5
 THREADS_dru_engine_abstract ?= 5
@@ -55,9 +56,9 @@ PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: all engine top abstract abstract-early handoff signoff libs ci early check-floorplan check-floorplan-top check-floorplan-bad clean model-test vectors \
   engine-synth engine-floorplan engine-pdn engine-global-place engine-place \
-  engine-cts engine-global-route engine-route engine-eco engine-eco2 engine-eco3 engine-skew engine-final \
+  engine-cts engine-global-route engine-route engine-eco engine-eco2 engine-eco3 engine-eco4 engine-skew engine-final \
   top-synth top-floorplan top-pdn top-global-place top-place \
-  top-cts top-global-route top-route top-eco top-eco2 top-eco3 top-skew top-final
+  top-cts top-global-route top-route top-eco top-eco2 top-eco3 top-eco4 top-skew top-final
 
 all: engine top
 
@@ -90,7 +91,7 @@ KIT_GDS := $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 # runs/top-fourth-eco.rst).
 ENGINE_ROUTED ?= skew
 TOP_ROUTED ?= skew
-SKEW_SOURCE_dru_engine := eco3
+SKEW_SOURCE_dru_engine := eco4
 SKEW_SOURCE_dru_top := eco3
 # The top's skew ECO reads the routed engine in a flat session of both levels.
 SKEW_INPUTS_dru_top := build/dru_engine/final.odb flow/clock_skew_blocks.tcl scripts/flat_load.tcl scripts/export_level.tcl constraints/dru_top.func.sdc
@@ -171,7 +172,15 @@ $(2)-eco3: $(2)-eco2
 	@STAGE_THREADS=$$(THREADS_$(1)_eco3) $$(STAGE) $(1) eco3 build/$(1)/eco2.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/settings/$(1).eco3.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=eco2 $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco2 ECO_NAME=eco3 $$(OPENROAD) flow/eco.tcl'
-	@flow/route_result.sh build/$(1)/logs/eco3.log
+	@flow/route_result.sh build/$(1)/logs/eco3.log || { [ -f flow/settings/$(1).eco4.tcl ] && echo "$(1) eco3: the fourth round routes the marked nets again"; }
+
+# A fourth round, for levels with flow/settings/LEVEL.eco4.tcl: the nets that
+# the third round's route left marked are routed again from no wire.
+$(2)-eco4: $(2)-eco3
+	@STAGE_THREADS=$$(THREADS_$(1)_eco4) $$(STAGE) $(1) eco4 build/$(1)/eco3.odb build/$(1)/eco3_drc.rpt flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/settings/$(1).eco4.tcl \
+	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
+	  bash -c 'env LEVEL=$(1) SOURCE=eco3 $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) ECO_SOURCE=eco3 ECO_NAME=eco4 $$(OPENROAD) flow/eco.tcl'
+	@flow/route_result.sh build/$(1)/logs/eco4.log
 
 # The clock skew ECO on the routed database of SKEW_SOURCE_LEVEL
 # (flow/clock_skew.tcl, for levels with flow/settings/LEVEL.skew.tcl): clock

@@ -736,6 +736,33 @@ if {$eco_buffer_repair} {
       puts "eco: [[$iterm getNet] getName] on $name routed again from no wire"
     }
   }
+  # Levels that set eco_reroute_drc name the router's marker report of the
+  # round before (in the level's build folder): every signal net that a
+  # marker names loses its wire too, so that the router routes it from no
+  # wire. The engine's third round stayed at 88 markers (53 shorts, most on
+  # the new hold and delay buffer nets) through its last 40 passes
+  # (runs/clock-skew-eco.rst).
+  if {[info exists eco_reroute_drc]} {
+    set file [open $build/$eco_reroute_drc]
+    set report [read $file]
+    close $file
+    set marked 0
+    foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+      foreach item [split [string trim $names]] {
+        if {[regexp {^net:(.+)$} $item -> name] && $name ni {VDD VSS}} {
+          if {[$block findNet $name] eq "NULL"} {
+            error "eco: no net $name of $eco_reroute_drc"
+          }
+          dict set changed $name 1
+          incr marked
+        }
+      }
+    }
+    if {!$marked} {
+      error "eco: no net read from $eco_reroute_drc"
+    }
+    puts "eco: $marked net names read from the markers of $eco_reroute_drc, routed again from no wire"
+  }
   set destroyed [destroy_wires $block [dict keys $changed]]
   puts "eco: [dict size $changed] nets changed, wires taken off $destroyed"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/${eco_name}_congestion.rpt

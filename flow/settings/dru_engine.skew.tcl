@@ -1,6 +1,6 @@
 # The engine's clock skew ECO (make engine-skew, flow/clock_skew.tcl) on the
-# third ECO round's routed database (delay buffers ahead of the early
-# branches, flow/settings/dru_engine.eco3.tcl).
+# fourth ECO round's routed database (delay buffers ahead of the early
+# branches in the third, flow/settings/dru_engine.eco3.tcl).
 #
 # The routed engine's tree reads 337.3 to 387.3 ps at SS on its extracted
 # wires (late arrivals, the engine alone with its clock port's driving cell;
