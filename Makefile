@@ -16,8 +16,8 @@ export CPUS THREADS
 # placement at 10, its placement and tree at 8, its swap ECO at 3 and every
 # other stage from the global route on at 14 (runs/top-fourth-pass.rst,
 # runs/top-fifth-pass.rst). The clock skew ECO's rounds (runs/clock-skew-eco.rst):
-# the engine's third round at 8, its skew stage at 5, the top's third round at
-# 14 and its skew stage at 8. The two levels' detailed routes do not fit the
+# the engine's skew stage at 5, the top's third round at 14 and its skew stage
+# at 8. The two levels' detailed routes do not fit the
 # 47 GB machine side by side (about 24 GB each). Give CPUS 14 cores for
 # the top.
 # THREADS_LEVEL_STAGE overrides one stage; the count is no input of the
@@ -91,7 +91,7 @@ KIT_GDS := $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 # runs/top-fourth-eco.rst).
 ENGINE_ROUTED ?= skew
 TOP_ROUTED ?= skew
-SKEW_SOURCE_dru_engine := eco4
+SKEW_SOURCE_dru_engine := eco2
 SKEW_SOURCE_dru_top := eco3
 # The top's skew ECO reads the routed engine in a flat session of both levels.
 SKEW_INPUTS_dru_top := build/dru_engine/final.odb flow/clock_skew_blocks.tcl scripts/flat_load.tcl scripts/export_level.tcl constraints/dru_top.func.sdc
@@ -165,9 +165,8 @@ $(2)-eco2: $(2)-eco
 	@flow/route_result.sh build/$(1)/logs/eco2.log
 
 # A third ECO round on the second round's database, for levels with
-# flow/settings/LEVEL.eco3.tcl: in the engine it puts delay buffers ahead of
-# early clock branches, at the top it moves one late clock subtree to a
-# nearer driver and delays one engine's clock pin (runs/clock-skew-eco.rst).
+# flow/settings/LEVEL.eco3.tcl: at the top it moves one late clock subtree to
+# a nearer driver (runs/clock-skew-eco.rst).
 $(2)-eco3: $(2)-eco2
 	@STAGE_THREADS=$$(THREADS_$(1)_eco3) $$(STAGE) $(1) eco3 build/$(1)/eco2.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/settings/$(1).eco3.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
@@ -175,7 +174,8 @@ $(2)-eco3: $(2)-eco2
 	@flow/route_result.sh build/$(1)/logs/eco3.log || { [ -f flow/settings/$(1).eco4.tcl ] && echo "$(1) eco3: the fourth round routes the marked nets again"; }
 
 # A fourth round, for levels with flow/settings/LEVEL.eco4.tcl: the nets that
-# the third round's route left marked are routed again from no wire.
+# the third round's route left marked are routed again from no wire (tried on
+# the engine, runs/clock-skew-eco.rst; no level sets it now).
 $(2)-eco4: $(2)-eco3
 	@STAGE_THREADS=$$(THREADS_$(1)_eco4) $$(STAGE) $(1) eco4 build/$(1)/eco3.odb build/$(1)/eco3_drc.rpt flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/settings/$(1).eco4.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \

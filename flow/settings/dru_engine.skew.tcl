@@ -1,6 +1,8 @@
 # The engine's clock skew ECO (make engine-skew, flow/clock_skew.tcl) on the
-# fourth ECO round's routed database (delay buffers ahead of the early
-# branches in the third, flow/settings/dru_engine.eco3.tcl).
+# second ECO round's routed database. (A third round with delay buffers ahead
+# of the early branches and a fourth that routed its marked nets again left
+# 84.8 ps and +0.2 ps of hold at FF after this stage, against 74.8 ps and
+# +8.0 ps without them, and is not in the flow: runs/clock-skew-eco.rst.)
 #
 # The routed engine's tree reads 337.3 to 387.3 ps at SS on its extracted
 # wires (late arrivals, the engine alone with its clock port's driving cell;
