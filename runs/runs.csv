@@ -64,3 +64,8 @@ clean-top-eco2-margin05,dru_top,eco2,not recorded,not recorded,not recorded,0,"1
 clean-engine-release,dru_engine,final,10.5,0,12.0,0,"0 beyond stock rules (signoff drc); SIGNOFF PASS with --release, 29 checks",11746 (cell area),clean-rebuild.rst
 clean-top-eco2,dru_top,eco2,12.5,0,1.0,0,"0 (router, 2 passes; 3 hold buffers, 37,695 of 37,695 unchanged nets kept their wires)",5637 (cell area),clean-rebuild.rst
 clean-top-release,dru_top,final,12.5,0,1.0,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS with --release, 30 checks",5639 (cell area),clean-rebuild.rst
+skew-engine-eco2,dru_engine,skew,9.7,0,8.0,0,"0 (no wire changed; 1,355 clock drivers SL to L; skew alone 94.8 to 74.8 ps at SS); signoff 28 checks passed, record failed on power (61.60 against 63.03 mW)",not read,clock-skew-eco.rst
+skew-top-eco3-first,dru_top,eco3,8.7,0,1.7,0,"0 (router 141, 7, 0; 37,685 of 37,688 unchanged nets kept their wires); u_engine3 delay buffer 50 ps, not kept",not read,clock-skew-eco.rst
+skew-engine-eco3-delay,dru_engine,eco3,2.2,0,8.0 (estimate on new nets),0,"88 (stuck over the last 40 passes); 140 delay and 534 hold buffers; not kept",not read,clock-skew-eco.rst
+skew-engine-eco4-reroute,dru_engine,eco4,11.9,0,-5.3,0,"0 (113 marked nets routed from no wire; 419, 10, 1, 1, 0); not kept",not read,clock-skew-eco.rst
+skew-engine-on-eco4,dru_engine,skew,14.2,0,0.2,0,"0; skew alone 88.5 to 84.8 ps at SS, wider than on the second round; not kept",not read,clock-skew-eco.rst

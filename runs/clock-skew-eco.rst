@@ -1,0 +1,229 @@
+Clock skew ECO on the routed pair (review row S7)
+==================================================
+
+Issue: clock insertion at most 600 ps and skew within 100 ps across both
+levels at SS and FF (requirements, clock paragraph; doc/design_review.rst,
+row S7). The clean rebuild's pair (runs/clean-rebuild.rst, commit c932899)
+read 155.3 ps at SS and 124.9 ps at FF in the clock report.
+
+Every figure below is from the runs named beside it: analysis sessions on
+the clean rebuild's databases (build folder of the worktree at c932899),
+and the new stages run by ``make`` in a worktree of branch skew-eco whose
+build folder started as a copy of the clean rebuild's (commits named in the
+text).
+
+Reading the trees
+-----------------
+
+The engine
+^^^^^^^^^^
+
+One session on the clean rebuild's routed engine (final.odb with its
+extraction, SS, func constraints, clocks propagated) wrote the chain of
+clock drivers of each of its 13,538 register and SRAM clock pins
+(runs/reports/clock_tree_paths.tcl with the engine's database; the engine
+alone, with its clock port's BUFx2 driving cell, so every arrival carries
+about 92 ps ahead of the first buffers that the top's strong driver does
+not give). Late arrivals (max rise, 5% late derate):
+
+- all sinks 337.3 to 387.3 ps, 10th to 90th percentile 344.7 to 367.0 ps;
+- the free register tree (7,498 sinks) 337.3 to 374.0 ps;
+- the 50 clock gates' branches: the 28 patch rows (128 registers each,
+  three buffer levels below the gate) 349 to 387 ps, with up to 26 ps
+  inside one row; the history gate (896 registers, four levels) 342 to
+  355 ps; the source entries, sequencer slots and SATD pairs 353 to 372 ps.
+
+The earliest early arrival is 292.5 ps (the queue's registers at the west
+edge), so the engine alone reads 94.8 ps from its earliest early to its
+latest late arrival, and one engine's registers read about 110 ps of that
+at the top. Each sink's own early-to-late spread is 13% of its latency
+(45 ps at 337 ps: 5% derate on each side, and the early arrival's faster
+slews), so the sinks' late arrivals must lie within about 25 ps of each
+other for the skew across both levels to stay under 100 ps at a latency of
+about 500 ps.
+
+The top
+^^^^^^^
+
+The same session on the clean rebuild's top (final.odb and its extraction,
+the engines as their views) gives the top's 6,429 register and SRAM clock
+pins 456.7 to 551.8 ps late, 10th to 90th percentile 467.1 to 502.2 ps. The
+latest 402 are all below one driver, clkbuf_4_1_0_clk_regs: the tree runs
+from clkbuf_2_0_0_clk_regs at (177, 157) 46 um east to clkbuf_2_0_1 and
+clkbuf_3_0_0 and 36 um back west to clkbuf_4_1_0 at (188, 146), 94 ps from
+the one's output to the other's input, and its registers read 520 to
+546 ps and the bank 10 SRAM clock pin 551.8 ps. The four engine clock pins
+read 196.4 (u_engine3) and 208.0 to 209.7 ps.
+
+The ECO
+-------
+
+Two kinds of edit, both on the routed databases:
+
+- Flavour swaps of clock drivers (flow/clock_skew.tcl, stage ``skew``): an
+  SL clock buffer or clock gate and its L twin share footprint and pins, so
+  the swap keeps every wire and the extraction stays valid. A swap slows a
+  driver by about 5 ps at SS (3.9 to 6.0 ps on 79 of the engine's leaf
+  buffers, probed one at a time on the extraction). From the root down,
+  each driver whose every sink still has room for a 6 ps step under the
+  level's latest late arrival goes to L; sinks that end over that ceiling,
+  or over 55 ps (engine) or 58 ps (top) of clock pin slew at SS, take back
+  their deepest swap. Setup misses below 5 ps at SS take back a swap on
+  the launch side, hold misses below the level's margin (8 ps engine, 1 ps
+  top) at FF and SS one on the capture side; a swap taken back stays held.
+  Three sessions, since a session with both corners loaded reads a pin's
+  early arrival at FF: plan at SS, hold at SS and FF, report at SS.
+- At the top, a third ECO round (flow/eco.tcl, ``eco_clock_reparent``,
+  flow/settings/dru_top.eco3.tcl) that feeds clkbuf_4_1_0_clk_regs from
+  clkbuf_2_0_0_clk_regs through three BUFx12f and puts a BUFx4 ahead of
+  u_engine3's pin driver, with hold repair as in the second round and only
+  the changed nets routed.
+
+At the top the engines count with their registers' earliest early and
+latest late arrival behind their pins as flat timing of both levels reads
+them (flow/clock_skew_blocks.tcl on the routed engine), since the view's
+clock tree paths start from an ideal edge at the engine's pin.
+
+Engine
+------
+
+``make engine-final abstract -o engine-eco -o engine-eco2`` (commit
+08238ea, CPUs 8-12; the engine's first two ECO rounds are those of the
+clean rebuild, whose flow/eco.tcl differs only behind settings the engine
+does not set). The skew stage took 398 s::
+
+    clock_skew plan: sinks 292.5 early to 387.3 late at SS, skew 94.8 ps
+    plan pass 1: 811 swaps, 23 back for ceiling or slew, 1 back for setup; skew 74.3 ps
+    plan pass 2: 546 swaps, 2 back; skew 74.6 ps, setup worst 9.7 ps
+    plan pass 3: 30 swaps; skew 74.8 ps
+    hold: 6 swaps back for hold; hold worst 8.0 ps at FF, setup worst 9.7 ps at SS
+    report: sinks 312.9 early to 387.7 late at SS, skew 74.8 ps, 1,355 drivers at L
+
+The earliest sinks now have their whole chain below the register tree's
+second level at L (4 of 11 drivers, the shared root and delay buffers
+above them also feed the latest registers), so swaps can lift them no
+further. The view's clock tree paths at SS moved from 247.3 (early) and
+306.6 ps (late) to 263.0 and 306.7 ps. The final stage's report: setup
++9.7 ps at SS, hold +8.0 ps at FF (before: +10.5 and +12.0 ps).
+
+This engine (the skew stage alone on the second round) went through a full
+``signoff run signoff/dru_engine.toml -j 4`` (CPUs 11-14, 3,628 s for its
+last check): 28 checks passed, among them slack 36 of 36, clocks 10 of 10,
+electrical 13 of 13, drc, lvs, ir, gatesim and mutants; record failed on
+power, 61.60 mW against the 63.03 mW of runs/signoff.csv (the L clock
+drivers draw 1.4 mW less), so the verdict read SIGNOFF FAIL. It was not
+recorded, since the engine went on to a third round (below).
+
+Top, first try
+--------------
+
+``make top-skew`` with the earlier stages held (``-o`` for each, since the
+engine's new views make every top stage's stamp stale; commit 08238ea,
+CPUs 0-10). The third round took 3,369 s: with the new engine views the
+top read -12.9 ps of setup at SS before any edit (u_engine2/res_valid to
+the res_data registers: the engines' output registers now launch later),
+which repair_timing took to +8.7 ps (one buffer removed, one cell resized,
+three pin swaps); the reparent left one hold miss (-6.2 ps at FF, a scan
+hop into the decoder), mended by one hold buffer. Route: 141, 7, then 0
+violations; 37,685 of 37,688 unchanged nets kept their wires. Flow report:
+setup +8.7 ps at SS, hold +1.7 ps at FF.
+
+Flat timing of that top with the engine above (flow/clock_skew_blocks.tcl)
+read each engine's registers, early and late at SS::
+
+    u_engine0  433.3 to 529.7 ps   (own tree 256.9 to 328.3 ps behind its pin driver's output)
+    u_engine1  436.8 to 532.3 ps   (266.2 to 337.0)
+    u_engine2  433.6 to 529.9 ps   (257.4 to 328.8)
+    u_engine3  470.7 to 571.8 ps   (259.1 to 330.5)
+
+Two findings:
+
+- The BUFx4 for u_engine3 stood halfway up the 95 um wire from
+  engine_clock_east (the chain was spread between driver and load) and
+  delayed the pin driver's output from 191.4 to 241.2 ps late, about 50 ps
+  against the 15 ps planned, so u_engine3 became the latest sink of both
+  levels. The chain now stands beside the buffer it feeds, and the top's
+  third round keeps only the subtree reparent (u_engine3 takes the swap of
+  its private pin driver in the skew stage).
+- In flat timing each engine alone reads about 96 ps from its earliest
+  early to its latest late register (433.3 to 529.7 ps for u_engine0; 112
+  ps on the clean rebuild), much more than its view's clock tree paths
+  (263.0 to 306.7 ps) suggest: behind the top's driver, the engine's
+  early arrivals see faster slews and its late ones slower, on the long
+  net from its pin to its two root buffers. So the engine's own spread
+  still nearly fills the 100 ps, and the engine gets a third ECO round
+  that puts delay buffers ahead of its early branches (next section).
+
+The skew stage of this try stopped before its plan, since the blocks' pins
+are hierarchical in flat timing and carry no arrival; the offsets now count
+from the output of each block's clock driver. A plan session on the same
+databases (scratch folder, not kept) lifted the top's earliest sink from
+396.6 to 446.4 ps early in five passes (1,065 drivers at L) under the
+u_engine3 ceiling of 577 ps.
+
+Engine, third and fourth rounds
+-------------------------------
+
+The third round (flow/settings/dru_engine.eco3.tcl, commit 2c8f2c7, 8
+threads on CPUs 0-7, 4,754 s) read the second round's extraction, took
+387.3 ps late as the latest sink and put a BUFx4 ahead of every clock
+buffer whose sinks all lay more than 35 ps before it, counting 28 ps for
+each buffer above: 140 delay buffers. Timing on the edited nets' estimate
+then read -24.6 ps of setup at SS (u_source.row to SATD butterfly
+registers: launched from a delayed branch) and -26.7 ps of hold at FF on
+348 endpoints (scan hops into the delayed interpolator history and SATD
+branches); repair inserted 1 buffer and resized 19 cells for setup, and 534
+hold buffers. 675 new and 18 resized cells, 1,195 nets changed. The route
+stopped once at DRT-1231 (u_satd.horizontal_lanes[0].u_lane.butterflies[2]
+.odd[7] SE, net6660, whose wire then came off), then went from 1,499
+violations to 88 and stayed at 88 through its last 40 passes: 53 shorts (most
+on the new hold and delay buffer nets, some against the rails), 18
+end-of-line keep-outs, 8 metal spacing, 5 cut spacing, 4 end-of-line
+spacing. Its report read setup +2.2 ps at SS and hold +8.0 ps at FF. This
+round's log was overwritten when a restart of the stage (its flow/eco.tcl
+had changed) was stopped before its first step; its figures here are those
+read from the log during the run. Its database, marker report and stamp
+time (00:15) are the run's own; the stamp went with the stopped restart.
+
+flow/route_result.sh failed the stage on the 88 markers. The fourth round
+(flow/settings/dru_engine.eco4.tcl, eco_reroute_drc, commit f051c81) makes
+no edit: every signal net that a marker names loses its wire, and the
+router routes those from no wire.
+
+The fourth round (2,133 s, 8 threads) took the wires off the 113 signal nets
+that the 88 markers name (161 names read) and routed them: 419, 10, 1, 1,
+then 0 violations; 72,744 of 72,753 unchanged nets kept their wires. On its
+extraction the engine read hold -5.3 ps at FF (-17.8 ps total; SATD lane 3
+maxima to maximum registers) and -1.3 ps at SS, setup +11.9 ps at SS: the
+third round's repair had judged hold on the placement estimate of the new
+nets.
+
+The skew stage on the fourth round (same settings) read 298.7 ps early to
+387.2 ps late before its swaps (88.5 ps, against 94.8 ps on the second
+round: the earliest registers are now SATD butterflies that the delay
+buffers did not reach), 73.8 ps after its plan, and 84.8 ps after its hold
+session took back 34 swaps on the capture side of hold misses (hold worst
+-0.3 ps at FF before, +0.2 ps after; the misses that no swap had made
+stayed). The delay buffers thus gave a wider engine and less hold than the
+skew stage alone, and this attempt is not in the flow: the engine's final
+stage reads the skew stage on the second round again (commit a2e6661),
+the third and fourth rounds' settings are gone from flow/settings, and the
+features they used stay in flow/eco.tcl (eco_clock_delay_room,
+eco_reroute_drc) with no level setting them. The fourth round's reroute of
+marked nets cleared 88 markers in 2,133 s and is the one piece of it worth
+keeping for a later round.
+
+Two detailed routes side by side do not fit the machine: the top's third
+round (started beside the engine's, 7 threads) and the engine's third round
+reached 24.5 and 23.6 GB, with 0.5 GB left of 47 GB, and the top's was
+stopped. The Makefile now says so beside the thread counts.
+
+State at this landing
+---------------------
+
+The engine's skew stage on the second round (commit a2e6661, the same
+settings as 08238ea) is being run again in the worktree, then its final
+stage, views and a ``signoff run --record``; the top's third round, skew
+stage and final stage follow on those views, then the clock report and flat
+timing. None of these is read yet. With ENGINE_ROUTED and TOP_ROUTED at
+``skew``, a clean ``make`` runs the new stages after the second rounds.

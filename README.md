@@ -19,6 +19,18 @@ passes, three tree trials and this rebuild have missed it, because one engine's 
 passes, among them the fifth pass that first gave SIGNOFF PASS at both levels (6f243fb), are in runs/.
 RTL is frozen at commit b7136c9.
 
+**After 1.0 (in progress, runs/clock-skew-eco.rst):** a clock skew ECO on the routed levels, aimed at S7.
+Its new stages swap SL clock drivers to their L twins, which keeps every wire (`skew`, flow/clock_skew.tcl),
+and at the top a third ECO round moves the latest clock subtree to a nearer driver (`eco3`,
+flow/settings/dru_top.eco3.tcl). On the rebuild's engine the skew stage takes the engine alone from 94.8 to
+74.8 ps between its earliest early and latest late register at SS (setup +9.7 ps, hold +8.0 ps at FF in
+the flow's report; commit 08238ea); a full sign-off run of that engine passed 28 checks and failed only
+record, on power (61.60 against the recorded 63.03 mW), so it is run again with `--record`. In flat timing
+each engine alone still reads about 96 ps early to late, so the margin under 100 ps across both levels is
+small. A third engine round with delay buffers was tried and dropped (84.8 ps, hold +0.2 ps). The top's
+third round and skew stage on this engine, and the clock report on the new pair, are not read yet. The
+targets table below is the release's.
+
 ## Documents
 
 | Document | Contents |
@@ -130,7 +142,9 @@ own.
 
 Open:
 
-- Skew across both levels (doc/design_review.rst, row S7): no database has met 100 ps. The clean rebuild
+- Skew across both levels (doc/design_review.rst, row S7): no database has met 100 ps. The clock skew ECO
+  above is the attempt at its cause in progress; until its clock report is read, the figures here are the
+  release's. The clean rebuild
   reads 155.3 ps at SS and 124.9 ps at FF (fifth pass 151.9 ps, second pass 122 ps, the best), so the
   project's clock report fails and `make signoff` ends with "signoff failed: scripts" where both sign-off
   runs pass. It stays in signoff/pending under the project's own key `clock-report` (which the sign-off
