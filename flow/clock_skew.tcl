@@ -245,9 +245,14 @@ proc path_insts {path_end} {
   global sinks
   set pins [[$path_end path] pins]
   set launch ""
+  # Only a sink's own clock pin marks the launch: a path from an input port
+  # reaches its capture register's data pin, which is no launch (on the top's
+  # first skew run the hold misses at fill_data ports were read so and kept
+  # their capture-side swaps, runs/clock-skew-eco.rst).
   foreach pin [lreverse $pins] {
     set name [db_name $pin]
-    if {$name ne "" && [dict exists $sinks $name]} {
+    if {$name ne "" && [dict exists $sinks $name]
+        && [get_full_name $pin] eq [get_full_name [lindex [dict get $sinks $name] 0]]} {
       set launch $name
       break
     }

@@ -6,10 +6,10 @@ dru_engine,core_area_um2,23148.2
 dru_engine,die_area_um2,24492.6
 dru_engine,excepted_endpoints,0
 dru_engine,exceptions,2
-dru_engine,hold_slack_ns,0.012016
+dru_engine,hold_slack_ns,0.008004
 dru_engine,period_ns,0.909
-dru_engine,power_mw,63.027
-dru_engine,setup_slack_ns,0.010528
+dru_engine,power_mw,61.5991
+dru_engine,setup_slack_ns,0.009664
 dru_engine,synth_cells,63173
 dru_engine,timed_endpoints,55034
 dru_engine,wire_length_um,508183
