@@ -1080,6 +1080,17 @@ The latest sink then sits near 1.05 x 555 = 583 ps, inside the 600 ps limit.
 Every ps of latency taken out of either tree gives back 0.1 ps of skew, so a
 lower latency helps but the window is what counts.
 
+Read on the routed levels (runs/clock-skew-eco.rst), a sink's own early and
+late arrival lie about 13% of its latency apart, not 10%: the early arrival
+also sees the faster slews of the minimum analysis. At about 500 ps that is
+65 ps, which leaves about 35 ps of window across both levels, and in flat
+timing one engine alone already spans about 96 ps from its earliest early
+to its latest late register. The routed trees are narrowed by a clock skew
+ECO that only delays (SL clock drivers to their L twins, every wire kept)
+and, at the top, by moving the latest subtree to a nearer driver; the
+window it can reach is bounded by the drivers that the earliest sinks share
+with the latest ones.
+
 Structure of the engine tree
 ''''''''''''''''''''''''''''
 

@@ -218,12 +218,72 @@ round (started beside the engine's, 7 threads) and the engine's third round
 reached 24.5 and 23.6 GB, with 0.5 GB left of 47 GB, and the top's was
 stopped. The Makefile now says so beside the thread counts.
 
-State at this landing
----------------------
+Top, second try, and the clock report
+-------------------------------------
 
-The engine's skew stage on the second round (commit a2e6661, the same
-settings as 08238ea) is being run again in the worktree, then its final
-stage, views and a ``signoff run --record``; the top's third round, skew
-stage and final stage follow on those views, then the clock report and flat
-timing. None of these is read yet. With ENGINE_ROUTED and TOP_ROUTED at
-``skew``, a clean ``make`` runs the new stages after the second rounds.
+The engine's skew stage on its second round ran again (commit a2e6661,
+379 s): the same 1,355 swaps and 74.8 ps as the first time. Its
+``signoff run signoff/dru_engine.toml -j 4 --record`` (CPUs 10-14, 3,959 s) gave **SIGNOFF PASS dru_engine: 28 passed** (record not applicable
+in a recording run), with setup +9.7 ps at SS, hold +8.0 ps at FF and
+61.60 mW; runs/signoff.csv carries its figures.
+
+The top's third round on this engine's views (14 threads, 3,158 s): the
+reparent alone, 4 new and 1 resized cells, route 81, 6, 7, 0 violations,
+37,686 of 37,689 unchanged nets kept their wires; setup +8.7 ps at SS, hold
++1.7 ps at FF. Its skew stage (flat offsets: u_engine0 to u_engine3 own
+trees 256.9/328.3, 266.2/337.0, 257.4/328.8, 259.2/330.5 ps early/late
+behind their pin drivers) read 396.6 ps early to 535.3 ps late before its
+swaps (138.6 ps) and 112.2 ps after four passes (969 drivers at L). The
+earliest sink left is bank_read_data[1397] (6 of its 18 drivers at L): its
+leaf is the level's worst clock pin for slew (57.3 ps at SS), which the
+58 ps slew bar keeps at SL, and the next ones, bank_read_data registers at
+432.4 ps, share their drivers with later sinks. The latest is the src port
+register engine_src_data[6] and u_engine2's registers (535.4 ps).
+
+``make clock-report SCRIPT_STAGE=final`` on that pair (flat timing of both
+levels, the project's clock report) read the same::
+
+    SS: insertion 423.2 to 535.4 ps, skew 112.2 ps
+        top flop 423.2/535.4, u_engine0 to u_engine3 flop 433.2/529.7,
+        435.6/531.3, 433.5/529.9, 427.9/524.3 (early/late)
+    FF: insertion 283.5 to 396.8 ps, skew 113.3 ps
+
+against 155.3 and 124.9 ps on the clean rebuild, and 122 ps, the best
+before, on the second pass. It still misses 100 ps, and every sink lies
+outside the plan's band of 390 to 430 ps (the means are 454.7 to 500.7 ps).
+That top's hold read -3.4 ps at FF (fill_data input ports to the window
+loader's main_beat registers, 19.6 ps in all): the stage read a path from
+an input port as launched by its capture register, whose data pin it
+reaches, and so kept the swaps on the capture side. The launch is now only
+a sink's own clock pin (commit a0ce055), and the top's skew stage runs
+again with it.
+
+With the launch fix the top's skew stage (963 s) took 14 swaps back for
+hold (hold worst -3.4 to +1.1 ps at FF) and read 112.2 ps again; the final
+stage's own report reads setup +4.8 ps at SS (src_valid to the source
+distributor) and hold +6.4 ps at FF. The clock report on this pair
+(runs/reports/clock_report_skew_eco.txt, ``make -k clock-report flat-timing
+SCRIPT_STAGE=final`` at a0ce055) reads 112.2 ps at SS and 113.3 ps at FF,
+the same as before the fix.
+
+Where this leaves S7
+--------------------
+
+112.2 ps at SS is the best figure so far (clean rebuild 155.3, second pass
+122) and still 12 ps over the limit. What limits it now:
+
+- Each engine alone spans 96 ps in flat timing (433.2 to 529.7 ps for
+  u_engine0): the skew stage can lift only the sinks whose drivers are not
+  shared with a later sink, and delay buffers made the engine worse. The
+  engine's tree itself has to come narrower (fewer levels below the gates,
+  the patch rows' 52 ps stage), which means its tree stage and a new route.
+- At the top, bank_read_data[1397]'s leaf is held at SL by the clock pin
+  slew bar, and the bank read registers share drivers with later sinks.
+- Every sink's own early-to-late spread is about 13% of its latency
+  (doc/plan.rst, Skew budget), so a lower latency would also help: the plan's
+  band of 390 to 430 ps is missed by every sink (means 454.7 to 500.7 ps).
+
+Not run on this pair: the top's sign-off, the hand-off, the window read and
+budget checks, and the clean rebuild that would run the new stages from
+empty. The top's flow report and the engine's sign-off are the figures
+above.

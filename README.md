@@ -19,17 +19,22 @@ passes, three tree trials and this rebuild have missed it, because one engine's 
 passes, among them the fifth pass that first gave SIGNOFF PASS at both levels (6f243fb), are in runs/.
 RTL is frozen at commit b7136c9.
 
-**After 1.0 (in progress, runs/clock-skew-eco.rst):** a clock skew ECO on the routed levels, aimed at S7.
-Its new stages swap SL clock drivers to their L twins, which keeps every wire (`skew`, flow/clock_skew.tcl),
-and at the top a third ECO round moves the latest clock subtree to a nearer driver (`eco3`,
-flow/settings/dru_top.eco3.tcl). On the rebuild's engine the skew stage takes the engine alone from 94.8 to
-74.8 ps between its earliest early and latest late register at SS (setup +9.7 ps, hold +8.0 ps at FF in
-the flow's report; commit 08238ea); a full sign-off run of that engine passed 28 checks and failed only
-record, on power (61.60 against the recorded 63.03 mW), so it is run again with `--record`. In flat timing
-each engine alone still reads about 96 ps early to late, so the margin under 100 ps across both levels is
-small. A third engine round with delay buffers was tried and dropped (84.8 ps, hold +0.2 ps). The top's
-third round and skew stage on this engine, and the clock report on the new pair, are not read yet. The
-targets table below is the release's.
+**After 1.0 (runs/clock-skew-eco.rst):** a clock skew ECO on the routed levels, aimed at S7. Its new
+stages swap SL clock drivers to their L twins, which keeps every wire (`skew`, flow/clock_skew.tcl), and at
+the top a third ECO round moves the latest clock subtree to a nearer driver (`eco3`,
+flow/settings/dru_top.eco3.tcl); the final stages read the `skew` stages. Figures of that pair, from a
+worktree whose build folder began as a copy of the clean rebuild's (earlier stages held with `-o`):
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine**, 28 checks (its `--record` run; setup +9.7 ps at SS, hold +8.0 ps at FF, 61.60 mW) | `signoff run signoff/dru_engine.toml -j 4 --record`, skew stage of a2e6661 |
+| Engine alone, earliest early to latest late register | (part of S7) | 74.8 ps at SS, from 94.8 ps (its own clock port's driving cell); about 96 ps in flat timing behind the top's driver | build/dru_engine/logs/skew.log, a2e6661 |
+| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | SS 423.2 to 535.4 ps, skew 112.2 ps; FF 283.5 to 396.8 ps, skew 113.3 ps (clean rebuild 155.3 and 124.9 ps): missed; every sink outside the plan's 390 to 430 ps band | `make -k clock-report flat-timing SCRIPT_STAGE=final`, a0ce055; runs/reports/clock_report_skew_eco.txt |
+| Top routed timing, flow's own report | clean | setup +4.8 ps at SS, hold +6.4 ps at FF (skew stage with the launch fix, a0ce055) | build/dru_top/final_report.txt of the worktree |
+| Top full sign-off | SIGNOFF PASS | not run on this pair | open |
+
+A third engine round with delay buffers ahead of its early branches was tried and dropped (84.8 ps, hold
++0.2 ps at FF). The targets table below is release 1.0's.
 
 ## Documents
 
@@ -143,8 +148,11 @@ own.
 Open:
 
 - Skew across both levels (doc/design_review.rst, row S7): no database has met 100 ps. The clock skew ECO
-  above is the attempt at its cause in progress; until its clock report is read, the figures here are the
-  release's. The clean rebuild
+  (above, runs/clock-skew-eco.rst) brings it to 112.2 ps at SS and 113.3 ps at FF, the best so far; what
+  is left is each engine's own spread in flat timing (about 96 ps) and top registers whose drivers feed
+  later sinks too. The top on the ECO'd engine has no sign-off run yet, and a clean rebuild runs the new
+  stages after the second rounds (its engine skew stage with the launch fix of a0ce055, which the recorded
+  engine predates). The figures from here on in this list are the release's. The clean rebuild
   reads 155.3 ps at SS and 124.9 ps at FF (fifth pass 151.9 ps, second pass 122 ps, the best), so the
   project's clock report fails and `make signoff` ends with "signoff failed: scripts" where both sign-off
   runs pass. It stays in signoff/pending under the project's own key `clock-report` (which the sign-off
