@@ -264,7 +264,9 @@ stage's own report reads setup +4.8 ps at SS (src_valid to the source
 distributor) and hold +6.4 ps at FF. The clock report on this pair
 (runs/reports/clock_report_skew_eco.txt, ``make -k clock-report flat-timing
 SCRIPT_STAGE=final`` at a0ce055) reads 112.2 ps at SS and 113.3 ps at FF,
-the same as before the fix.
+the same as before the fix. Flat timing on it passes in all four runs:
+func SS setup +8.9 ps and hold +19.4 ps, func FF hold +6.4 ps, shift SS
+hold +31.2 ps, shift FF hold +7.1 ps.
 
 Where this leaves S7
 --------------------
@@ -284,6 +286,7 @@ Where this leaves S7
   band of 390 to 430 ps is missed by every sink (means 454.7 to 500.7 ps).
 
 Not run on this pair: the top's sign-off, the hand-off, the window read and
-budget checks, and the clean rebuild that would run the new stages from
+budget checks, the scan and four-state checks (their netlists' clock cells
+changed flavour only), and the clean rebuild that would run the new stages from
 empty. The top's flow report and the engine's sign-off are the figures
 above.

@@ -31,6 +31,7 @@ worktree whose build folder began as a copy of the clean rebuild's (earlier stag
 | Engine alone, earliest early to latest late register | (part of S7) | 74.8 ps at SS, from 94.8 ps (its own clock port's driving cell); about 96 ps in flat timing behind the top's driver | build/dru_engine/logs/skew.log, a2e6661 |
 | Clock insertion, skew across both levels | at most 600 ps, within 100 ps | SS 423.2 to 535.4 ps, skew 112.2 ps; FF 283.5 to 396.8 ps, skew 113.3 ps (clean rebuild 155.3 and 124.9 ps): missed; every sink outside the plan's 390 to 430 ps band | `make -k clock-report flat-timing SCRIPT_STAGE=final`, a0ce055; runs/reports/clock_report_skew_eco.txt |
 | Top routed timing, flow's own report | clean | setup +4.8 ps at SS, hold +6.4 ps at FF (skew stage with the launch fix, a0ce055) | build/dru_top/final_report.txt of the worktree |
+| Flat timing of both routed levels | clean | passes in all four runs: func SS setup +8.9 ps, hold +19.4 ps; func FF hold +6.4 ps; shift SS hold +31.2 ps; shift FF hold +7.1 ps | `make -k clock-report flat-timing SCRIPT_STAGE=final`, a0ce055 |
 | Top full sign-off | SIGNOFF PASS | not run on this pair | open |
 
 A third engine round with delay buffers ahead of its early branches was tried and dropped (84.8 ps, hold
