@@ -11,10 +11,13 @@ simulation reads both levels' netlists together with the SRAM models in
 ``rtl/macros``. Everything here is at SS, 0.63 V and 100 C with 5% OCV
 unless it says otherwise.
 
-The hand-off views come from the release 1.0 databases, rebuilt from a
-clean checkout. Both levels pass the sign-off command there, but the skew
-across both levels is still over its limit, so the design is not signed
-off as the specification defines it. The last section lists what is open.
+The hand-off views come from the clock skew ECO's databases (release 1.1),
+which continue the release 1.0 databases, rebuilt from a clean checkout,
+with clock driver swaps at both levels and a third ECO round at the top
+(runs/clock-skew-eco.rst). Both levels pass the sign-off command there, but
+the skew across both levels is still over its limit, so the design is not
+signed off as the specification defines it. The last section lists what is
+open.
 
 Ports and pins
 --------------
@@ -146,9 +149,9 @@ with skew within 100 ps. The figures to balance to are those of the clock
 report on the signed routed netlists (``make clock-report
 SCRIPT_STAGE=final``, files ``build/scripts/clock_report/SS.txt`` and
 ``FF.txt``), whose line for all sinks gives the insertion range and the
-skew. On the release 1.0 pair they read 396.5 to 551.8 ps at SS and 272.7
-to 397.6 ps at FF, so the skew
-(155.3 ps at SS) misses the limit (runs/reports/clock_report_clean_rebuild.txt).
+skew. On the hand-off pair they read 423.2 to 535.4 ps at SS and 283.5
+to 396.8 ps at FF, so the skew (112.2 ps at SS, 113.3 ps at FF) misses the
+limit (runs/reports/clock_report_skew_eco.txt).
 
 Reset
 -----
@@ -490,8 +493,8 @@ in the engine channels were rerouted round the engines). The fourth pass
 (runs/top-fourth-pass.rst) makes both changes at its clock tree stage: one
 delay buffer, and each engine output whose load lies over 30 um away and
 whose setup is short buffered at the pin (10 outputs; 4 on the fifth
-pass). The hand-off set in build/handoff is made from the clean rebuild
-of release 1.0 (runs/clean-rebuild.rst, commit c932899), with the final
+pass). The hand-off set in build/handoff is made from the clock skew
+ECO's pair (runs/clock-skew-eco.rst, commit a04fc74), with the final
 stage's M9 split.
 
 Note that the clock reports of the routed levels have measured more than
@@ -519,20 +522,19 @@ at least 0.
 
 The table below comes from ``scripts/budget_check.tcl``, run for func and
 shift at SS and FF by ``make handoff -o engine -o top`` (build/handoff/budgets,
-2026-12-26, commit 876d8d4) on the netlists and extraction of the final
-databases: the engine of commit 16e2489 and the top's fifth pass after its
-two ECO rounds, the L to SL swaps and the two clock pin buffers
-(runs/top-fifth-pass.rst). The
-script's budget column is the outside delay of the engine's constraints
-(409 ps in ``func``, 273 ps for the scan ports); what the top may spend of
-it after the clock offset is in the setup table above. In the script's
-``win_req`` input row are the credit paths. All four runs print PASS; in
-``shift`` every group has more than 6.4 ns of setup slack and the hold
-figures of ``func``, the scan rows aside (scan input hold 315.3 ps at SS,
-192.7 ps at FF). The same check passed on the fourth pass's routed top
-(result group +11.8 ps, ``win_rsp`` hold +9.0 ps).
+commit a04fc74) on the netlists and extraction of the final databases of
+the clock skew ECO: the engine's skew stage (commit a2e6661) and the top's
+third ECO round and skew stage (commit a0ce055). The script's budget column
+is the outside delay of the engine's constraints (409 ps in ``func``,
+273 ps for the scan ports); what the top may spend of it after the clock
+offset is in the setup table above. In the script's ``win_req`` input row
+are the credit paths. All four runs print PASS; in ``shift`` every group
+has more than 6.4 ns of setup slack and the hold figures of ``func``, the
+scan rows aside (scan input hold 306.2 ps at SS, 190.3 ps at FF). On the
+fifth pass (commit 876d8d4) the same check gave the source group +70.1 ps
+and ``win_rsp`` hold +8.4 ps.
 
-.. list-table:: Engine boundary against flat timing in ``func``, engine of 16e2489 with the fifth-pass top after both ECO rounds
+.. list-table:: Engine boundary against flat timing in ``func``, clock skew ECO pair
    :header-rows: 1
 
    * - Group
@@ -542,69 +544,72 @@ figures of ``func``, the scan rows aside (scan input hold 315.3 ps at SS,
      - Verdict
    * - ``win_req_*`` out
      - 409 ps
-     - 124.5 ps
-     - 82.6 ps
+     - 109.8 ps
+     - 79.9 ps
      - pass
    * - ``win_req_credit`` in
      - 409 ps
-     - 314.1 ps
-     - 102.3 ps
+     - 305.5 ps
+     - 102.4 ps
      - pass
    * - ``win_rsp_*`` in
      - 409 ps
-     - 319.0 ps
-     - 8.4 ps
+     - 273.6 ps
+     - 21.5 ps
      - pass
    * - ``blk_*`` in
      - 409 ps
-     - 246.4 ps
-     - 54.3 ps
+     - 219.9 ps
+     - 41.5 ps
      - pass
    * - ``src_*`` in
      - 409 ps
-     - 70.1 ps
-     - 51.3 ps
+     - 8.9 ps
+     - 68.3 ps
      - pass
    * - ``res_*`` out
      - 409 ps
-     - 28.0 ps
-     - 94.8 ps
+     - 37.9 ps
+     - 74.5 ps
      - pass
    * - ``res_ready`` in
      - 409 ps
-     - 297.7 ps
-     - 133.6 ps
+     - 261.1 ps
+     - 101.0 ps
      - pass
    * - ``rst_n`` in
      - 409 ps
-     - 158.1 ps
-     - 72.1 ps
+     - 79.1 ps
+     - 126.2 ps
      - pass
    * - ``scan_in`` in
      - 273 ps
-     - 195.2 ps
-     - 66.2 ps
+     - 41.3 ps
+     - 61.8 ps
      - pass
    * - ``scan_out`` out
      - 273 ps
-     - 90.9 ps
-     - 112.5 ps
+     - 81.7 ps
+     - 109.1 ps
      - pass
 
-The result group's setup slack (28.0 ps, ``u_engine2`` res_valid into
-the merge) and ``win_rsp`` hold at FF (8.4 ps) are the least margins;
-both are on the top's side. Hold inside the top passes on this pair
-(README, flat timing).
+The source group's setup slack (8.9 ps, engine_src_data[65] into
+``u_engine3``) and the result group's (37.9 ps, ``u_engine2`` res_valid
+into the result port registers) are the least margins, both on the top's
+side, and the source port registers are among the top's latest clock sinks.
+Hold inside the top passes on this pair (README, flat timing).
 
 Sign-off status
 ---------------
 
-Release 1.0 is the clean rebuild of commit c932899 (runs/clean-rebuild.rst).
-``signoff run signoff/dru_engine.toml`` gives SIGNOFF PASS on its engine
-(27 checks, 29 with ``--release``), and ``signoff run
-signoff/dru_top.toml --release`` gives SIGNOFF PASS on its top (30
-checks). The project's own checks pass on the pair except the clock
-report, so the design is not signed off as the specification defines it.
+Release 1.1 is the clock skew ECO's pair (runs/clock-skew-eco.rst), which
+carries on release 1.0, the clean rebuild of commit c932899
+(runs/clean-rebuild.rst). ``signoff run signoff/dru_engine.toml`` gives
+SIGNOFF PASS on its engine (28 checks, 29 with ``--release``), and
+``signoff run signoff/dru_top.toml`` gives SIGNOFF PASS on its top (29
+checks, 30 with ``--release``). The project's own checks pass on the pair
+except the clock report, so the design is not signed off as the
+specification defines it.
 
 .. list-table::
    :header-rows: 1
@@ -616,11 +621,11 @@ report, so the design is not signed off as the specification defines it.
    * - ``dru_top``
      - none in the sign-off command
    * - Both levels
-     - Skew across both levels against 100 ps (clock report: 155.3 ps at
-       SS, 124.9 ps at FF). The neighbours that balance to this unit's
+     - Skew across both levels against 100 ps (clock report: 112.2 ps at
+       SS, 113.3 ps at FF). The neighbours that balance to this unit's
        clock port must allow for it. Flat timing of both levels passes
 
 The engine budgets pass the flat check above on the release pair. The
-top's IR drop passes with its bump pattern as power sources (1.35% on the
-worst rail on the release database), and its DRC
-passes beyond the rules that stock blocks break.
+top's IR drop passes with its bump pattern as power sources (1.32% on the
+worst rail on the release 1.1 database), and its DRC passes beyond the
+rules that stock blocks break.

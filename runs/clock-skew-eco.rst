@@ -285,8 +285,52 @@ Where this leaves S7
   (doc/plan.rst, Skew budget), so a lower latency would also help: the plan's
   band of 390 to 430 ps is missed by every sink (means 454.7 to 500.7 ps).
 
-Not run on this pair: the top's sign-off, the hand-off, the window read and
-budget checks, the scan and four-state checks (their netlists' clock cells
-changed flavour only), and the clean rebuild that would run the new stages from
-empty. The top's flow report and the engine's sign-off are the figures
-above.
+Sign-off, hand-off and the project's checks on the pair
+--------------------------------------------------------
+
+The same worktree, at commit a04fc74, with every flow stage held
+(``-o top``, ``-o engine``):
+
+- ``make signoff-top -o top SIGNOFF_FLAGS=--record`` (``signoff run
+  signoff/dru_top.toml -j 12 --record``, CPUs 0-11, 5,719 s for its last
+  check) gave **SIGNOFF PASS dru_top: 29 passed** (not applicable:
+  frozen, antenna, rebuilt, faults, and record in a recording run).
+  Setup +13.9 ps at SS, hold +6.4 ps at FF and +17.6 ps at SS in both
+  modes; clocks 10 of 10 (port skew 20.6 ps, clock pin slew 52.7 ps at
+  TT); electrical 13 of 13; drc 3 of 3 (363 of 1,813 windows, 735,012
+  markers in the 18 stock rules); lvs 7 of 7; IR drop 9.27 mV (1.32%);
+  343.2 mW with each engine at the 61.6 mW of its own run. runs/signoff.csv
+  carries the top's new figures.
+- ``make handoff -o engine -o top`` (CPUs 12-14) rebuilt build/handoff from
+  this pair (627 engine and 566 top ports in the pin order files). The four
+  budget runs pass; the least margins are the source group's setup at SS
+  (+8.9 ps, engine_src_data[65] into u_engine3; +70.1 ps on the fifth
+  pass), whose launching source port registers are among the top's latest
+  sinks (535.4 ps, above), and ``win_rsp`` hold at FF (+21.5 ps).
+- ``make script-checks SCRIPT_STAGE=final``: four-state, scan shift (4 of 4
+  engine chains, 16 of 16 top chains), flat timing (the four runs as
+  above), window read (6 stages on all 48 paths, worst stage slack
+  111.2 ps at SS, runs/reports/window_read_skew_eco.txt) and the level
+  report pass; the clock report fails on skew alone (112.2 ps at SS,
+  113.3 ps at FF, as above).
+
+Then the release runs, side by side: ``signoff run signoff/dru_top.toml -j
+12 --release --out build/signoff/dru_top_release`` (CPUs 0-11, 6,342 s)
+gave **SIGNOFF PASS dru_top: 30 passed** (record 18 of 18, goals 4 of 4),
+and ``signoff run signoff/dru_engine.toml -j 3 --release --out
+build/signoff/dru_engine_release`` (CPUs 12-14, 5,123 s) gave **SIGNOFF
+PASS dru_engine: 29 passed** (record 16 of 16, goals 1 of 1). This pair is
+release 1.1. Its top layout (runs/dru_top_release_1_1.png, the final
+stage's picture) looks as release 1.0's, since the ECO rounds moved only
+clock cells.
+
+The setup figure of the top's sign-off (+13.9 ps at SS) differs from the
+final stage's own report (+4.8 ps, src_valid into the source distributor)
+on an input port path. Why the two analyses differ there by 9 ps was not
+looked into; runs/signoff.csv records the sign-off command's figure.
+
+Not run: a clean rebuild of this flow from an empty build folder. The pair
+comes from a build folder that began as a copy of the clean rebuild's, with
+the stages after the second ECO rounds run by ``make``; a rebuild would also
+run the engine's skew stage with the launch fix of a0ce055, which the
+recorded engine predates.

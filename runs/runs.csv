@@ -69,3 +69,7 @@ skew-top-eco3-first,dru_top,eco3,8.7,0,1.7,0,"0 (router 141, 7, 0; 37,685 of 37,
 skew-engine-eco3-delay,dru_engine,eco3,2.2,0,8.0 (estimate on new nets),0,"88 (stuck over the last 40 passes); 140 delay and 534 hold buffers; not kept",not read,clock-skew-eco.rst
 skew-engine-eco4-reroute,dru_engine,eco4,11.9,0,-5.3,0,"0 (113 marked nets routed from no wire; 419, 10, 1, 1, 0); not kept",not read,clock-skew-eco.rst
 skew-engine-on-eco4,dru_engine,skew,14.2,0,0.2,0,"0; skew alone 88.5 to 84.8 ps at SS, wider than on the second round; not kept",not read,clock-skew-eco.rst
+skew-top-eco3,dru_top,eco3,8.7,0,1.7,0,"0 (router 81, 6, 7, 0; 37,686 of 37,689 unchanged nets kept their wires); latest clock subtree reparented, kept",not read,clock-skew-eco.rst
+skew-top-skew,dru_top,skew,4.8,0,6.4,0,"0 (no wire changed; 955 clock drivers at L; skew across both levels 112.2 ps at SS, 113.3 ps at FF)",not read,clock-skew-eco.rst
+skew-engine-record,dru_engine,final,9.7,0,8.0,0,"0 (signoff drc); SIGNOFF PASS with --record, 28 checks; SIGNOFF PASS with --release, 29 checks",11746 (cell area),clock-skew-eco.rst
+skew-top-record,dru_top,final,13.9,0,6.4,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS with --record, 29 checks; SIGNOFF PASS with --release, 30 checks",5640 (cell area),clock-skew-eco.rst

@@ -6,36 +6,24 @@ against an inter-view window and a temporal window, with the HEVC 8-tap luma fil
 and a lambda-weighted vector cost. Four hardened refinement engines (`dru_engine`) sit around twelve
 window SRAM banks and their crossbar in `dru_top`, in ASAP7 at 1.1 GHz (909 ps).
 
-![Routed top level, clean rebuild: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_clean_rebuild.png)
+![Routed top level, release 1.1: four engines in the corners, twelve window banks in the spine, the port nets through the channels between the engines](runs/dru_top_release_1_1.png)
 
-**Release 1.0 is the clean rebuild, and it is not signed off in the specification's sense.** `make signoff`
-was run from a clean checkout, its sign-off runs partly by hand (a worktree with an empty build folder, runs/clean-rebuild.rst, flow of commit
-c932899): `dru_engine` gives **SIGNOFF PASS** (27 checks; its `--release` run, 29 checks), `dru_top` gives
-**SIGNOFF PASS** on its `--release` run (30 checks; setup +12.5 ps at SS, hold +1.0 ps at FF), and every project script passes except the clock report. The skew across both levels reads
-155.3 ps at SS against 100 ps (review row S7; fifth pass 151.9 ps, best 122 ps on the second pass): five
-passes, three tree trials and this rebuild have missed it, because one engine's registers alone read about
-110 ps early to late (runs/top-fifth-pass.rst, S7 sections). The miss stays in signoff/pending under the project's key
-`clock-report` with its cause. The figures below are the rebuild's unless a row says otherwise; earlier
-passes, among them the fifth pass that first gave SIGNOFF PASS at both levels (6f243fb), are in runs/.
-RTL is frozen at commit b7136c9.
-
-**After 1.0 (runs/clock-skew-eco.rst):** a clock skew ECO on the routed levels, aimed at S7. Its new
-stages swap SL clock drivers to their L twins, which keeps every wire (`skew`, flow/clock_skew.tcl), and at
-the top a third ECO round moves the latest clock subtree to a nearer driver (`eco3`,
-flow/settings/dru_top.eco3.tcl); the final stages read the `skew` stages. Figures of that pair, from a
-worktree whose build folder began as a copy of the clean rebuild's (earlier stages held with `-o`):
-
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine**, 28 checks (its `--record` run; setup +9.7 ps at SS, hold +8.0 ps at FF, 61.60 mW) | `signoff run signoff/dru_engine.toml -j 4 --record`, skew stage of a2e6661 |
-| Engine alone, earliest early to latest late register | (part of S7) | 74.8 ps at SS, from 94.8 ps (its own clock port's driving cell); about 96 ps in flat timing behind the top's driver | build/dru_engine/logs/skew.log, a2e6661 |
-| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | SS 423.2 to 535.4 ps, skew 112.2 ps; FF 283.5 to 396.8 ps, skew 113.3 ps (clean rebuild 155.3 and 124.9 ps): missed; every sink outside the plan's 390 to 430 ps band | `make -k clock-report flat-timing SCRIPT_STAGE=final`, a0ce055; runs/reports/clock_report_skew_eco.txt |
-| Top routed timing, flow's own report | clean | setup +4.8 ps at SS, hold +6.4 ps at FF (skew stage with the launch fix, a0ce055) | build/dru_top/final_report.txt of the worktree |
-| Flat timing of both routed levels | clean | passes in all four runs: func SS setup +8.9 ps, hold +19.4 ps; func FF hold +6.4 ps; shift SS hold +31.2 ps; shift FF hold +7.1 ps | `make -k clock-report flat-timing SCRIPT_STAGE=final`, a0ce055 |
-| Top full sign-off | SIGNOFF PASS | not run on this pair | open |
-
-A third engine round with delay buffers ahead of its early branches was tried and dropped (84.8 ps, hold
-+0.2 ps at FF). The targets table below is release 1.0's.
+**Release 1.1 is the best routed database, and it is not signed off in the specification's sense.** It is
+release 1.0, the clean rebuild of commit c932899 (runs/clean-rebuild.rst), carried on by a clock skew ECO
+aimed at review row S7 (runs/clock-skew-eco.rst): new stages swap SL clock drivers to their L twins, which
+keeps every wire (`skew`, flow/clock_skew.tcl), and at the top a third ECO round moves the latest clock
+subtree to a nearer driver (`eco3`, flow/settings/dru_top.eco3.tcl); the final stages read the `skew`
+stages. On that pair `dru_engine` gives **SIGNOFF PASS** (28 checks on its `--record` run, 29 with `--release`),
+`dru_top` gives **SIGNOFF PASS** (29 checks on its `--record` run, 30 with `--release`), and every project script
+passes except the clock report: the skew across both levels reads 112.2 ps at SS against 100 ps (clean
+rebuild 155.3 ps, best before 122 ps on the second pass). Five passes, three tree trials, the clean rebuild
+and the skew ECO have missed it, because each engine's registers alone read about 96 ps early to late in
+flat timing. The miss stays in signoff/pending under the project's key `clock-report` with its cause.
+The pair comes from a worktree whose build folder began as a copy of the clean rebuild's, with the stages
+after the second ECO rounds run by `make` (earlier stages held with `-o`); `make signoff` from a clean
+checkout was last run for release 1.0, whose two levels also give SIGNOFF PASS with `--release` and whose
+scripts also fail on the clock report alone (155.3 ps). The figures below are release 1.1's unless a row
+says otherwise; earlier passes are in runs/. RTL is frozen at commit b7136c9.
 
 ## Documents
 
@@ -62,30 +50,31 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Mutants caught, engine | 85% of 30, 70% of 20 in control | 96.7%, 80% in control | build/signoff/dru_engine, runs/first-full-pass.rst, dde043b |
 | Engine cells at synthesis | planned 28,000 in the requirements, about 63,000 in doc/plan.rst (locked 56,000, at most 1.5 times) | 63,173, 13,535 flops | build/signoff/dru_engine size, runs/signoff.csv, 16e2489 |
 | Top cells at synthesis, engines apart | planned 17,000 (locked 34,000) | 21,554, 6,417 flops | `signoff run signoff/dru_top.toml` size, runs/signoff.csv, 650b0b2 |
-| SLVT share per level | at most 35% | engine 2.7% of 63,870 cells, top 2.5% of 25,109 (placed databases of the rebuild); level report passes | `make -j3 signoff` (script checks), c932899 |
-| Four-state reset check (RTL) | readies low in reset, known after | passes: 16 reset cycles, readies low in reset, known for 200 cycles after | `make -j3 signoff` (script checks), c932899 |
-| Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine**: 27 checks passed (drc, lvs, ir, slack 36 of 36, clocks 10 of 10, electrical 13 of 13, gatesim 24 of 24, equiv, mutants, bench, coverage and the rest); with `--release` 29 (record 16 of 16, goals); not applicable: frozen, antenna, rebuilt, levels, faults | clean rebuild: `make -j3 signoff` (`signoff run signoff/dru_engine.toml -j 5 --record`), then `signoff run signoff/dru_engine.toml -j 5 --release` at bf564cd; runs/clean-rebuild.rst |
-| Engine routed setup and hold, every mode and corner | clean | setup +10.5 ps at SS, hold +12.0 ps at FF (shift: +27.3 ps hold at SS) | same runs |
-| Engine detailed route | no violation | 0 after 8 passes (5,457 s, 8 threads), 508,183 um after both ECO rounds (each 0) | runs/clean-rebuild.rst |
-| Engine power at 1.1 GHz, workload | recorded | 63.03 mW (14.6 mW clock, 19.8 mW in the macros) | same runs |
-| Engine static IR drop | at most 1.0% | 0.67% (4.71 mV) | same runs |
-| Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,746 um2 | same runs |
-| Top full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_top** with `--release`: 30 checks passed (drc, lvs 7 of 7, ir, slack 42 of 42, clocks 10 of 10, electrical 13 of 13, gatesim 24 of 24, equiv, mutants, bench, coverage, levels, goals 4 of 4, record 18 of 18 and the rest); not applicable: frozen, antenna, rebuilt, faults | clean rebuild: `make signoff-top -o top SIGNOFF_FLAGS=--release` (`signoff run signoff/dru_top.toml -j 12 --release`), c932899, 5,916 s; runs/clean-rebuild.rst |
-| Top routed setup and hold, every mode and corner | clean | met everywhere: setup +12.5 ps at SS (u_engine2 res_valid to res_data[41]), hold +27.7 ps at SS and +1.0 ps at FF in func and shift; slack 42 of 42 items | same run |
-| Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | pass at every corner in both modes: port skew 21.6 ps, clock pin slew 53.2 ps at TT (the flow's worst pin, bank_read_data[1397], read the same; no clock pin buffer) | same run |
+| SLVT share per level | at most 35% | engine 2.7% of 63,870 cells, top 2.5% of 25,109 (placed databases, which the ECO rounds leave as they are); level report passes | `make script-checks SCRIPT_STAGE=final`, a04fc74 |
+| Four-state reset check (RTL) | readies low in reset, known after | passes: 16 reset cycles, readies low in reset, known for 200 cycles after | `make script-checks SCRIPT_STAGE=final`, a04fc74 |
+| Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine**: 28 checks passed on its `--record` run (drc, lvs, ir, slack 36 of 36, clocks 10 of 10, electrical 13 of 13, gatesim 24 of 24, equiv, mutants, bench, coverage and the rest); with `--release` 29 (record 16 of 16, goals); not applicable: frozen, antenna, rebuilt, levels, faults | `signoff run signoff/dru_engine.toml -j 4 --record` (3,959 s), skew stage of a2e6661; `signoff run signoff/dru_engine.toml -j 3 --release` (5,123 s), a04fc74; runs/clock-skew-eco.rst |
+| Engine routed setup and hold, every mode and corner | clean | setup +9.7 ps at SS, hold +8.0 ps at FF and +16.5 ps at SS in func and shift | same runs |
+| Engine alone, earliest early to latest late register | (part of S7) | 74.8 ps at SS, from 94.8 ps (its own clock port's driving cell); about 96 ps in flat timing behind the top's driver | build/dru_engine/logs/skew.log, a2e6661 |
+| Engine detailed route | no violation | 0 after 8 passes (5,457 s, 8 threads), 508,183 um after both ECO rounds (each 0); the skew stage changes no wire | runs/clean-rebuild.rst, runs/clock-skew-eco.rst |
+| Engine power at 1.1 GHz, workload | recorded | 61.60 mW (13.1 mW clock, 19.8 mW in the macros; 63.03 mW on release 1.0) | `--record` run above |
+| Engine static IR drop | at most 1.0% | 0.65% (4.56 mV) | `--record` run above |
+| Engine outline and cell area | die at most 24,500 um2 | die 24,493 um2, core 23,148 um2, cell area 11,746 um2 | `--record` run above |
+| Top full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_top**: 29 checks passed on its `--record` run (drc, lvs 7 of 7, ir, slack 42 of 42, clocks 10 of 10, electrical 13 of 13, gatesim 24 of 24, equiv, mutants, bench, coverage, levels, goals 4 of 4 and the rest); with `--release` 30 (record 18 of 18); not applicable: frozen, antenna, rebuilt, faults | `make signoff-top -o top SIGNOFF_FLAGS=--record` (`signoff run signoff/dru_top.toml -j 12 --record`, 5,719 s), a04fc74; `signoff run signoff/dru_top.toml -j 12 --release` (6,342 s), a04fc74; runs/clock-skew-eco.rst |
+| Top routed setup and hold, every mode and corner | clean | met everywhere: setup +13.9 ps at SS, hold +17.6 ps at SS and +6.4 ps at FF in func and shift; slack 42 of 42 items | top `--record` run |
+| Top clock checks (sign-off) | port registers within 45.5 ps of the mean, clock pin slew at most 60 ps at TT | pass at every corner in both modes: port skew 20.6 ps, clock pin slew 52.7 ps at TT | same run |
 | Top electrical, LVS, grid, placement, bench, gatesim, equivalence and the rest | clean | electrical 13 of 13, lvs 7 of 7, grid 7 of 7, placement 4 of 4, routing 6 of 6, macros 11 of 11, bench 15 of 15, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, structure, crossings, mutants, coverage, sdc 20 of 20, constrained 19 of 19, exceptions, corners 11 of 11, parasitics 3 of 3 pass | same run |
-| Top static IR drop | at most 2.0% | 9.48 mV (1.35% of 0.7 V) on the worst rail, passes (estimate: SRAMs at their stated power) | same run |
-| Top DRC | clean (no rule beyond those stock blocks break) | passes on 363 of 1,813 windows (734,993 markers in 18 stock rules, not judged), with the final stage's M9 split | same run |
-| Top power at 1.1 GHz, workload | recorded | 350.3 mW, each engine at 63.03 mW (estimate: SRAM power as stated) | same run |
-| Top detailed route, global route | no violation, no overflow | global route overflow 0; detailed route 0 violations after 8 passes (3,740 s, 14 threads), 983,946 um | runs/clean-rebuild.rst |
-| Top routed ECO | setup kept, hold repaired, routed clean | first round: 165 L drivers of slow nets swapped to SL, every wire kept; second round: 3 hold buffers for the 3 endpoints under 0 ps at FF (worst -8.2 ps), detailed route 6 then 0 violations (2,196 s), 37,695 of 37,695 unchanged nets kept their wires; two earlier tries of the second round ended at 35 and 13 violations after DRT-1231 stops (not kept) | runs/clean-rebuild.rst, c932899 |
-| Top routed timing, flow's own report | clean | setup +12.5 ps at SS, hold +12.4 ps at SS and +1.0 ps at FF | build/dru_top/final_report.txt of the rebuild, c932899 |
-| Window read, request port register to input register | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths, worst stage slack 88.0 ps at SS | runs/reports/window_read_clean_rebuild.txt, `make -j3 signoff`, c932899 |
-| Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs (build/handoff/budgets) | `make -j3 signoff` (hand-off), c932899 |
-| Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the rebuilt pair; 627 engine and 566 top ports in the pin order files | `make -j3 signoff` (hand-off), build/handoff, c932899 |
-| Flat timing of both routed levels | clean | func SS setup +10.5 ps, hold +27.7 ps; func FF hold +1.0 ps; shift SS hold +27.7 ps; shift FF hold +1.0 ps: passes in every run | `make -j3 signoff` (script checks), build/scripts/flat_timing, c932899 |
-| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | SS 396.5 to 551.8 ps, skew 155.3 ps; FF 272.7 to 397.6 ps, skew 124.9 ps: missed (fifth pass 151.9 ps, fourth 154.3 ps, third 189.9 ps, second 122 ps, first 157.8 ps) | runs/reports/clock_report_clean_rebuild.txt, same run |
-| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern) on the rebuilt pair | `make -j3 signoff` (script checks), c932899 |
+| Top static IR drop | at most 2.0% | 9.27 mV (1.32% of 0.7 V) on the worst rail, passes (estimate: SRAMs at their stated power) | same run |
+| Top DRC | clean (no rule beyond those stock blocks break) | passes on 363 of 1,813 windows (735,012 markers in 18 stock rules, not judged), with the final stage's M9 split | same run |
+| Top power at 1.1 GHz, workload | recorded | 343.2 mW, each engine at 61.60 mW (estimate: SRAM power as stated) | same run |
+| Top detailed route, global route | no violation, no overflow | global route overflow 0; detailed route 0 violations after 8 passes (3,740 s, 14 threads); third ECO round 81, 6, 7, then 0 violations; 983,828 um | runs/clean-rebuild.rst, runs/clock-skew-eco.rst |
+| Top routed ECO | setup kept, hold repaired, routed clean | first round: 165 L drivers of slow nets swapped to SL, every wire kept; second round: 3 hold buffers for the 3 endpoints under 0 ps at FF (worst -8.2 ps), detailed route 6 then 0 violations (2,196 s), 37,695 of 37,695 unchanged nets kept their wires; two earlier tries of the second round ended at 35 and 13 violations after DRT-1231 stops (not kept); third round (release 1.1): the latest clock subtree fed from a nearer driver through three BUFx12f, 37,686 of 37,689 unchanged nets kept their wires (3,158 s); skew stage: 955 clock drivers at L, every wire kept | runs/clean-rebuild.rst, c932899; runs/clock-skew-eco.rst, a0ce055 |
+| Top routed timing, flow's own report | clean | setup +4.8 ps at SS (src_valid to the source distributor), hold +6.4 ps at FF | build/dru_top/final_report.txt of the worktree, a0ce055 |
+| Window read, request port register to input register | at most 6 cycles for every bank | 6 stages on all 48 engine and bank paths, worst stage slack 111.2 ps at SS | runs/reports/window_read_skew_eco.txt, `make script-checks SCRIPT_STAGE=final`, a04fc74 |
+| Engine port budgets against flat timing | every group at least 0 in func and shift, SS and FF | passes in all four runs; least margins: source group setup +8.9 ps at SS, `win_rsp` hold +21.5 ps at FF (doc/integration.rst) | `make handoff -o engine -o top`, build/handoff/budgets, a04fc74 |
+| Hand-off set | GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, budgets | made from the release 1.1 pair; 627 engine and 566 top ports in the pin order files | `make handoff -o engine -o top`, build/handoff, a04fc74 |
+| Flat timing of both routed levels | clean | func SS setup +8.9 ps, hold +19.4 ps; func FF hold +6.4 ps; shift SS hold +31.2 ps; shift FF hold +7.1 ps: passes in every run | `make script-checks SCRIPT_STAGE=final`, build/scripts/flat_timing, a04fc74 |
+| Clock insertion, skew across both levels | at most 600 ps, within 100 ps | SS 423.2 to 535.4 ps, skew 112.2 ps; FF 283.5 to 396.8 ps, skew 113.3 ps: missed; every sink outside the plan's 390 to 430 ps band (release 1.0 155.3 ps, fifth pass 151.9 ps, fourth 154.3 ps, third 189.9 ps, second 122 ps, first 157.8 ps) | runs/reports/clock_report_skew_eco.txt, `make script-checks SCRIPT_STAGE=final`, a04fc74 |
+| Scan shift through every chain, routed netlists | all chains | 4 of 4 engine chains, 16 of 16 top chains (flush and pattern) on the release 1.1 pair | `make script-checks SCRIPT_STAGE=final`, a04fc74 |
 | Engine outline | die at most 24,500 um2 | die 137.862 x 177.660 um (24,493 um2), core 133.5 x 173.3 um at 54.0% start utilization | runs/signoff.csv, fc563c7 |
 | Top outline | die at most 178,800 um2, width over height 1.330 to 1.337 | die 488.16 x 366.12 um (178,725 um2, 1.3333) | runs/signoff.csv, 650b0b2 |
 | Channel between engines on one side | at most 12 um | 6.4 um | runs/top-first-placement.rst, 64ecf3d |
@@ -108,6 +97,12 @@ Release 1.0 (tag `1.0`): the clean rebuild of c932899, whose engine and top each
 `--release`, the hand-off set made from it, and the window read and clock reports of its routed pair
 (runs/reports/window_read_clean_rebuild.txt, runs/reports/clock_report_clean_rebuild.txt). It is not
 signed off in the specification's sense, because the clock report fails on S7 (below).
+
+Release 1.1 (tag `1.1`): release 1.0 carried on by the clock skew ECO (runs/clock-skew-eco.rst), whose
+engine and top each give SIGNOFF PASS with `--record` and with `--release` (engine 28 and 29 checks, top 29 and 30), the hand-off set
+made from it, and the window read and clock reports of its routed pair
+(runs/reports/window_read_skew_eco.txt, runs/reports/clock_report_skew_eco.txt). It is not signed off in
+the specification's sense either, because the clock report fails on S7 (112.2 ps).
 
 RTL freeze: the RTL in rtl/ is frozen at commit b7136c9. From here on every RTL change names the report,
 review row or failing test that needs it.
@@ -139,7 +134,9 @@ buffers alone (0.5 ps of margin, none for setup or slew), gives a clock pin its 
 60 ps at SS (about 55.7 ps at TT on these leaf wires), and routes the crossbar's scan enable net from no
 wire, because ripping up its old wire stopped two tries at DRT-1231 (runs/clean-rebuild.rst, c932899).
 The route and both ECO stages fail when the router's last pass in their log left violations
-(flow/route_result.sh, f07eaf2).
+(flow/route_result.sh, f07eaf2). For release 1.1 the top takes a third round (the clock subtree reparent) and
+both levels a skew stage after their last round, and the final stages read the skew stages (`ENGINE_ROUTED`
+and `TOP_ROUTED` are `skew`; runs/clock-skew-eco.rst).
 
 Reproduction: each stage keeps the thread count of the run that made the recorded database (Makefile,
 THREADS_LEVEL_STAGE; give CPUS 14 cores). Even so the flow does not repeat exactly past the engine's tree
@@ -148,23 +145,26 @@ own.
 
 Open:
 
-- Skew across both levels (doc/design_review.rst, row S7): no database has met 100 ps. The clock skew ECO
-  (above, runs/clock-skew-eco.rst) brings it to 112.2 ps at SS and 113.3 ps at FF, the best so far; what
-  is left is each engine's own spread in flat timing (about 96 ps) and top registers whose drivers feed
-  later sinks too. The top on the ECO'd engine has no sign-off run yet, and a clean rebuild runs the new
-  stages after the second rounds (its engine skew stage with the launch fix of a0ce055, which the recorded
-  engine predates). The figures from here on in this list are the release's. The clean rebuild
-  reads 155.3 ps at SS and 124.9 ps at FF (fifth pass 151.9 ps, second pass 122 ps, the best), so the
-  project's clock report fails and `make signoff` ends with "signoff failed: scripts" where both sign-off
-  runs pass. It stays in signoff/pending under the project's own key `clock-report` (which the sign-off
-  command does not read) with its best figure and cause. What limits it is the engine's own tree: its
-  routed view spans 245.1 to 302.0 ps at SS, so with the report's 5% on each side one engine's registers
-  alone read 108.1 to 110.5 ps early to late (fifth pass; 112 ps on the rebuild,
-  runs/reports/clock_report_clean_rebuild.txt), and no top tree can meet 100 ps until the engine's tree is
-  narrowed, which reopens the signed-off engine. The top's tree read driver by driver
-  (runs/top-fifth-pass.rst, S7 sections; runs/reports/clock_tree_fifth_eco2.txt) builds its spread above
-  the leaves, and three tree trials at the top (not in the flow) halved the top's own spread on a global
-  route at best (46.4 ps).
+- Skew across both levels (doc/design_review.rst, row S7): no database has met 100 ps. The best is
+  release 1.1 at 112.2 ps at SS and 113.3 ps at FF (release 1.0 155.3 and 124.9 ps, fifth pass 151.9 ps,
+  second pass 122 ps), so the project's clock report fails and `make signoff` ends with "signoff failed:
+  scripts" where both sign-off runs pass. It stays in signoff/pending under the project's own key
+  `clock-report` (which the sign-off command does not read) with its best figure and cause. What limits it
+  is each engine's own spread in flat timing, about 96 ps (433.2 to 529.7 ps for u_engine0): the skew
+  stage can lift only the sinks whose drivers no later sink shares, and delay buffers in the engine's
+  routed tree made it wider (84.8 ps alone). At the top the earliest sink, bank_read_data[1397], is held at
+  SL by the clock pin slew bar, and the latest are the source port registers (535.4 ps). Each sink's own
+  early-to-late spread is about 13% of its latency (doc/plan.rst, Skew budget), and every sink lies above
+  the plan's band of 390 to 430 ps. The next attempt has to narrow the engine's tree at its tree stage
+  (fewer levels below the clock gates, the patch rows' 52 ps stage) and lower the latency of both levels,
+  which reopens the signed-off engine and the top from its tree stage.
+- Not run: a clean rebuild of the flow as it stands. Release 1.1 comes from a build folder that began as
+  a copy of release 1.0's, with the stages after the second ECO rounds run by `make` and the earlier ones
+  held with `-o`. A rebuild would also run the engine's skew stage with the launch fix of a0ce055, which
+  the recorded engine predates.
+- flow/eco.tcl passes `eco_setup_margin` to find_timing_paths in seconds where the command reads ps, so
+  that margin acts as 0 when the ECO picks its setup endpoints (12 paths under 20 ps, none under 20e-12
+  in a probe). It is left as it is, with a comment, because the recorded ECO rounds were made with it.
 - The rebuild's engine ECO rounds ran with flow/eco.tcl as it stood at 5d1ba5d and were not run again
   after c932899 added `eco_reroute_pins`, which only the top's second round sets (`-o engine-eco -o
   engine-eco2`; runs/clean-rebuild.rst). On a new machine `make -j3 signoff` runs every stage.
