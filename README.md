@@ -91,7 +91,8 @@ engine's hand-off views (LEF abstract, Liberty at SS, TT and FF, each from a ses
 project's own checks (four-state reset, scan shift, flat timing, clock insertion and skew, window read,
 level report). `make ci` passed on a clean checkout of 46367de with an empty HOME (28 minutes), and `.ci/run` passed on a clean worktree of 3ba13b1 with an empty HOME on three cores (CPUS=12-14); `make ci`
 passed again on a clean worktree of a50cbfb with an empty HOME on one core (CPUS=14, about 65 minutes),
-and on a clean worktree of fa58719 with an empty HOME (CPUS=0-13, 26 minutes).
+and on a clean worktree of fa58719 with an empty HOME (CPUS=0-13, 26 minutes); `.ci/run` passed on a clean
+clone of c8637f3 (release 1.1) with an empty HOME (CPUS=0-13, 27 minutes).
 
 Release 1.0 (tag `1.0`): the clean rebuild of c932899, whose engine and top each give SIGNOFF PASS with
 `--release`, the hand-off set made from it, and the window read and clock reports of its routed pair
