@@ -268,6 +268,38 @@ the same as before the fix. Flat timing on it passes in all four runs:
 func SS setup +8.9 ps and hold +19.4 ps, func FF hold +6.4 ps, shift SS
 hold +31.2 ps, shift FF hold +7.1 ps.
 
+The engine's tree from its tree stage to its route
+--------------------------------------------------
+
+To see where the engine's spread builds, every clock pin's late arrival at
+SS was read twice on release 1.0's engine, whose wires the skew stage keeps:
+on the tree stage's database with its placement estimate, and on the routed
+database with its extraction (runs/reports/clock_sink_arrivals.tcl, compared
+by runs/reports/clock_sink_compare.py; both with the clock port's BUFx2
+driving cell). The routed lengths of the clock nets come from the final
+DEF (runs/reports/clock_net_lengths.py). Output:
+runs/reports/engine_clock_tree_to_route.txt. ::
+
+    tree stage: 348.6 to 373.0 ps; routed: 337.3 to 387.3 ps
+    clock tree                     sinks   tree stage    routed    change mean (max)
+    clk_regs (free registers)       7498  348.6-372.4  337.3-374.0   -6.1 (+6.5)
+    patch rows (28 gates)           3584  353.7-364.4  355.0-387.3   +6.7 (+28.8)
+    history_clock                    896  352.3-362.9  342.4-354.8   -9.2
+    SATD pair clocks                 672  360.0-371.0  354.5-363.0   -7.7
+
+The tree stage's balance held every sink within 24.4 ps, and routing took
+the two populations apart: the free register tree and the history and
+SATD branches came 6 to 9 ps earlier than estimated, and the patch rows
+2 to 15 ps later on average, up to 29 ps for single registers. The five
+latest rows (windows[1].rows[5], [6], [8], [9] and windows[0].rows[9], 374
+to 387 ps) are those whose gate output nets are longest, 105 to 111 um
+routed; the rows' leaf nets average 36.1 um against 13.5 um for the free
+tree's, so a row's 128 registers lie wider apart than a free-tree leaf's.
+So a balance on the placement estimate cannot hold the rows, and the next
+attempt needs the row gates at their registers (as the top's leaf drivers
+are moved) and a balance on the global route's parasitics, before any
+narrowing of the levels.
+
 Where this leaves S7
 --------------------
 
@@ -279,6 +311,8 @@ Where this leaves S7
   shared with a later sink, and delay buffers made the engine worse. The
   engine's tree itself has to come narrower (fewer levels below the gates,
   the patch rows' 52 ps stage), which means its tree stage and a new route.
+  The comparison above puts most of it on the patch rows' long gate
+  output and leaf nets, which the tree stage's estimate misses.
 - At the top, bank_read_data[1397]'s leaf is held at SL by the clock pin
   slew bar, and the bank read registers share drivers with later sinks.
 - Every sink's own early-to-late spread is about 13% of its latency

@@ -156,9 +156,13 @@ Open:
   routed tree made it wider (84.8 ps alone). At the top the earliest sink, bank_read_data[1397], is held at
   SL by the clock pin slew bar, and the latest are the source port registers (535.4 ps). Each sink's own
   early-to-late spread is about 13% of its latency (doc/plan.rst, Skew budget), and every sink lies above
-  the plan's band of 390 to 430 ps. The next attempt has to narrow the engine's tree at its tree stage
-  (fewer levels below the clock gates, the patch rows' 52 ps stage) and lower the latency of both levels,
-  which reopens the signed-off engine and the top from its tree stage.
+  the plan's band of 390 to 430 ps. Read from the engine's tree stage to its route
+  (runs/clock-skew-eco.rst, runs/reports/engine_clock_tree_to_route.txt), the sinks go from 348.6 to
+  373.0 ps on the tree stage's estimate to 337.3 to 387.3 ps routed: the free registers come 6 ps earlier
+  and the 28 patch rows up to 29 ps later, the latest rows being those whose gate output nets route 105 to
+  111 um. The next attempt has to place the row gates at their registers and balance on the global route's
+  parasitics, narrow the engine's tree and lower the latency of both levels, which reopens the signed-off
+  engine and the top from its tree stage.
 - Not run: a clean rebuild of the flow as it stands. Release 1.1 comes from a build folder that began as
   a copy of release 1.0's, with the stages after the second ECO rounds run by `make` and the earlier ones
   held with `-o`. A rebuild would also run the engine's skew stage with the launch fix of a0ce055, which
