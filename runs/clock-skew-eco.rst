@@ -291,8 +291,9 @@ The tree stage's balance held every sink within 24.4 ps, and routing took
 the two populations apart: the free register tree and the history and
 SATD branches came 6 to 9 ps earlier than estimated, and the patch rows
 2 to 15 ps later on average, up to 29 ps for single registers. The five
-latest rows (windows[1].rows[5], [6], [8], [9] and windows[0].rows[9], 374
-to 387 ps) are those whose gate output nets are longest, 105 to 111 um
+rows that slowed most (windows[1].rows[5], [6], [8], [9] and
+windows[0].rows[9], 10.4 to 15.5 ps on average, latest registers 374 to
+387 ps) are the five whose gate output nets are longest, 105 to 111 um
 routed; the rows' leaf nets average 36.1 um against 13.5 um for the free
 tree's, so a row's 128 registers lie wider apart than a free-tree leaf's.
 So a balance on the placement estimate cannot hold the rows, and the next

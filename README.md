@@ -159,8 +159,8 @@ Open:
   the plan's band of 390 to 430 ps. Read from the engine's tree stage to its route
   (runs/clock-skew-eco.rst, runs/reports/engine_clock_tree_to_route.txt), the sinks go from 348.6 to
   373.0 ps on the tree stage's estimate to 337.3 to 387.3 ps routed: the free registers come 6 ps earlier
-  and the 28 patch rows up to 29 ps later, the latest rows being those whose gate output nets route 105 to
-  111 um. The next attempt has to place the row gates at their registers and balance on the global route's
+  and the 28 patch rows up to 29 ps later, the five rows that slow most being the five whose gate output nets
+  route 105 to 111 um. The next attempt has to place the row gates at their registers and balance on the global route's
   parasitics, narrow the engine's tree and lower the latency of both levels, which reopens the signed-off
   engine and the top from its tree stage.
 - Not run: a clean rebuild of the flow as it stands. Release 1.1 comes from a build folder that began as
