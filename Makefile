@@ -9,25 +9,20 @@ THREADS ?= 8
 export CPUS THREADS
 
 # A stage's result can follow its thread count (placement and routing split
-# the die among their threads), so the stages of a level keep the counts
-# that the logs of the recorded databases show: the engine's stages at
-# THREADS (8) up to its first ECO round, its second round, final stage and
-# views at 5 (runs/engine-third-pass.rst); the top's floorplan to global
-# placement at 10, its placement and tree at 8, its swap ECO at 3 and every
-# other stage from the global route on at 14 (runs/top-fourth-pass.rst,
-# runs/top-fifth-pass.rst). The clock skew ECO's rounds (runs/clock-skew-eco.rst):
-# the engine's skew stage at 5, the top's third round at 14 and its skew stage
-# at 8. The two levels' detailed routes do not fit the
-# 47 GB machine side by side (about 24 GB each). Give CPUS 14 cores for
-# the top.
+# the die among their threads), so every stage has its own pinned count. The
+# engine's stages run at 12 threads, since the top waits for the engine and
+# nothing else of its size runs beside it. The top's floorplan to global
+# placement run at 10, its placement and tree at 8, its swap ECO at 3 and
+# every other stage from the global route on at 14 (runs/top-fourth-pass.rst,
+# runs/top-fifth-pass.rst); the top's third round at 14 and its skew stage at
+# 8 (runs/clock-skew-eco.rst). The two levels' detailed routes do not fit the
+# 47 GB machine side by side (about 24 GB each). Give CPUS 14 cores for the
+# top and 12 for the engine.
 # THREADS_LEVEL_STAGE overrides one stage; the count is no input of the
 # stage's stamp.
-THREADS_dru_engine_eco2 ?= 5
-THREADS_dru_engine_eco3 ?= 8
-THREADS_dru_engine_eco4 ?= 8
-THREADS_dru_engine_skew ?= 5
-THREADS_dru_engine_final ?= 5
-THREADS_dru_engine_abstract ?= 5
+ENGINE_THREADS ?= 12
+$(foreach stage,synth floorplan pdn global_place place cts global_route route eco eco2 eco3 eco4 skew final abstract,\
+  $(eval THREADS_dru_engine_$(stage) ?= $(ENGINE_THREADS)))
 THREADS_dru_top_floorplan ?= 10
 THREADS_dru_top_pdn ?= 10
 THREADS_dru_top_global_place ?= 10
@@ -51,6 +46,10 @@ PINNED := taskset -c $(CPUS)
 
 RTL := $(sort $(wildcard rtl/*.v))
 SYNTH_RTL := $(filter-out rtl/dru_clock_gate.v,$(RTL))
+# The engine reads only its own sources, so a change to a top unit leaves
+# the engine's stages up to date.
+SYNTH_RTL_dru_engine := rtl/dru_engine.v $(sort $(wildcard rtl/engine_*.v)) rtl/dru_sram_256x128.v rtl/dru_regfile_64x64.v
+SYNTH_RTL_dru_top := $(SYNTH_RTL)
 COMMON := flow/kit.tcl flow/load.tcl
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -105,9 +104,9 @@ SKEW_FLAT_dru_top := && env LEVEL=dru_engine DATABASE=build/dru_engine/final.odb
 # the stage whose database the final stage takes.
 define stages
 $(2)-synth: libs
-	@STAGE_THREADS=$$(THREADS_$(1)_synth) $$(STAGE) $(1) synth $$(SYNTH_RTL) flow/synth.tcl flow/kit.tcl flow/dru_clock_gate.v \
+	@STAGE_THREADS=$$(THREADS_$(1)_synth) $$(STAGE) $(1) synth $$(SYNTH_RTL_$(1)) flow/synth.tcl flow/kit.tcl flow/dru_clock_gate.v \
 	  flow/settings/$(1).tcl -- \
-	  env LEVEL=$(1) OUT_DIR=build/$(1) RTL_FILES="$$(SYNTH_RTL)" $$(YOSYS) flow/synth.tcl
+	  env LEVEL=$(1) OUT_DIR=build/$(1) RTL_FILES="$$(SYNTH_RTL_$(1))" $$(YOSYS) flow/synth.tcl
 
 $(2)-floorplan: $(2)-synth $(3)
 	@STAGE_THREADS=$$(THREADS_$(1)_floorplan) $$(STAGE) $(1) floorplan build/$(1)/synth.v flow/floorplan.tcl flow/$(1).macros.tcl \
