@@ -98,6 +98,13 @@ SKEW_FLAT_dru_top := && env LEVEL=dru_engine DATABASE=build/dru_engine/final.odb
   && env LEVEL=dru_top DATABASE=build/dru_top/$(SKEW_SOURCE_dru_top).odb OUT=build/dru_top/skew_flat/dru_top $(OPENROAD) scripts/export_level.tcl \
   && env MODE=func CORNER=SS NETLISTS=build/dru_top/skew_flat OUT=build/dru_top/skew_flat sta -no_splash -exit flow/clock_skew_blocks.tcl
 
+# The top's final stage times rst_n to the ready outputs and res_valid in
+# both modes at SS and FF (flow/reset_report.tcl), and fails when one misses
+# its bound or has no timed path.
+FINAL_INPUTS_dru_top := flow/reset_report.tcl flow/reset_paths.tcl constraints/dru_top.shift.sdc
+FINAL_CHECKS_dru_top = && for run in func:SS func:FF shift:SS shift:FF; do \
+  env LEVEL=dru_top MODE=$${run%:*} CORNER=$${run\#*:} $(OPENROAD) flow/reset_report.tcl || exit 1; done
+
 # Stages of one level: $(1) is the level, $(2) its short name, $(3) the target
 # that makes the views of the levels below it, $(4) those views, $(5) their GDS,
 # $(6) the cells that may stay empty in the GDS beyond the memories, and $(7)
@@ -196,8 +203,8 @@ $(2)-skew: $(2)-$$(SKEW_SOURCE_$(1))
 
 $(2)-final: $(2)-$(7)
 	@STAGE_THREADS=$$(THREADS_$(1)_final) $$(STAGE) $(1) final build/$(1)/$(7).odb flow/final.tcl flow/grid_width.tcl $(wildcard flow/settings/$(1).final.tcl) flow/timing_report.tcl flow/gds.sh \
-	  $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) $(5) -- \
-	  bash -c 'env LEVEL=$(1) ROUTED=$(7) $$(OPENROAD) flow/final.tcl && flow/gds.sh $(1) "$$(KIT_LEFS) $(filter %.lef,$(4))" "$$(KIT_GDS) $(5)"$(6)'
+	  $$(FINAL_INPUTS_$(1)) $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) $(5) -- \
+	  bash -c 'env LEVEL=$(1) ROUTED=$(7) $$(OPENROAD) flow/final.tcl && flow/gds.sh $(1) "$$(KIT_LEFS) $(filter %.lef,$(4))" "$$(KIT_GDS) $(5)"$(6)$$(FINAL_CHECKS_$(1))'
 endef
 
 engine: engine-final abstract
@@ -362,7 +369,7 @@ STA := sta -no_splash -exit
 SCAN_MODELS := rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_64x64.v
 VERILATOR := verilator --binary --timing -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 
-.PHONY: script-netlists fourstate fourstate-bad scan-sim scan-sim-bad flat-timing flat-timing-bad \
+.PHONY: script-netlists fourstate fourstate-bad scan-sim scan-sim-bad flat-timing flat-timing-bad flat-timing-reset-bad \
   clock-report clock-report-bad window-read-report window-read-report-bad level-report level-report-bad \
   script-checks script-checks-bad
 
@@ -447,6 +454,14 @@ flat-timing-bad: script-netlists
 	  $(SCRIPTS)/flat_timing_bad.log
 	@echo "flat-timing caught the slow engine"
 
+# With the reset synchronizer's clear arcs left off, rst_n reaches no output,
+# which must fail.
+flat-timing-reset-bad: script-netlists
+	-env MODE=func CORNER=SS NETLISTS=$(NETLISTS) OUT=$(SCRIPTS)/flat_timing_reset_bad CASE=tests/cases/flat_timing/clear_arcs_off.tcl \
+	  $(PINNED) $(STA) scripts/flat_timing.tcl > $(SCRIPTS)/flat_timing_reset_bad.log 2>&1
+	@grep "^FAIL flat timing func SS: .*no timed path from rst_n to fill_ready" $(SCRIPTS)/flat_timing_reset_bad.log
+	@echo "flat-timing caught the untimed reset path"
+
 # clock insertion and skew across both levels at SS and FF
 clock-report: script-netlists
 	@failed=""; \
@@ -519,7 +534,7 @@ script-checks:
 
 script-checks-bad:
 	@failed=""; \
-	for check in fourstate-bad scan-sim-bad flat-timing-bad clock-report-bad window-read-report-bad level-report-bad; do \
+	for check in fourstate-bad scan-sim-bad flat-timing-bad flat-timing-reset-bad clock-report-bad window-read-report-bad level-report-bad; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bad cases not caught:$$failed"; exit 1; fi; \

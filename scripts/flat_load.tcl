@@ -76,6 +76,9 @@ if {$missing} {
 set clock_sinks [llength [get_pins -quiet -of_objects [get_nets clk] -filter "direction == input"]]
 set clock_tree_built [expr {$clock_sinks <= 64}]
 read_sdc constraints/dru_top.$mode.sdc
+# The reset synchronizer's clear-to-output arcs, so that rst_n is timed to the
+# ready outputs and res_valid (flow/reset_paths.tcl)
+set ::sta_preset_clear_arcs_enabled 1
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -32,6 +32,11 @@ foreach {side slack} [list setup $setup hold $hold] {
   }
 }
 
+# reset paths
+say "  rst_n to the ready outputs and res_valid"
+source flow/reset_paths.tcl
+set failures [concat $failures [check_reset_paths say]]
+
 # engine boundary
 # Paths through the engines' ports, each direction of each engine apart.
 say "  worst paths across the engine boundary (slack ps, start -> end)"

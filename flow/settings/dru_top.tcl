@@ -7,6 +7,13 @@ set flavours {L SL}
 set abc_delay_ps 700
 set blackboxes {dru_engine}
 
+# timing
+# rst_n reaches the ready outputs and res_valid through the clear pins of the
+# reset synchronizer, and OpenSTA times those clear-to-output arcs only with
+# this variable set. Every stage then times and repairs the path against its
+# set_max_delay, which would otherwise end at the clear pins.
+set ::sta_preset_clear_arcs_enabled 1
+
 # views of hardened levels below this one
 set block_lefs {build/dru_engine/views/dru_engine.lef}
 set block_libs {build/dru_engine/views/dru_engine_SS.lib build/dru_engine/views/dru_engine_TT.lib build/dru_engine/views/dru_engine_FF.lib}
