@@ -62,7 +62,7 @@
       "+test=resets +seed=6",
       "+test=stalls +seed=7",
       "+test=model",
-      "+test=registers +seed=8",
+      "+test=registers,held_for_ctu,held_for_refill +seed=8",
       "+test=positions +seed=9",
       "+test=contention +seed=10",
       "+test=stalls +seed=12"

@@ -234,6 +234,7 @@ module dru_tb;
   int block_pair [BLOCKS][2][2];
   int block_generation [BLOCKS][2][2];
   int block_serial [BLOCKS];
+  longint block_command [BLOCKS];
   int blocks_in_flight = 0;
   int block_count = 0;
   int open_candidates [$];
@@ -248,12 +249,20 @@ module dru_tb;
   int src_sequence = 0;
   int src_beat = 0;
 
+  // Packets taken on the command stream since the start of the run. The command port
+  // holds a descriptor that waits for dispatch and one packet behind it.
+  localparam int COMMAND_HELD = 2;
+
+  longint command_count = 0;
+
   // Readback requests waiting for their response
 
   int readback_address [READBACKS];
   logic [31:0] readback_value [READBACKS];
   longint readback_accepted [READBACKS];
   int readback_generation [READBACKS][24];
+  longint readback_command [READBACKS];
+  bit [23:0] readback_fresh [READBACKS];
   int readback_pending [$];
   int readback_count = 0;
 
@@ -323,6 +332,13 @@ module dru_tb;
     bit may_set;
     if (value[31:24] != 0)
       fail($sformatf("readback 0x42 returned 0x%08h, bits 31:24 must be 0", value));
+    for (int i = 0; i < 24; i++) begin
+      if (value[i] && readback_fresh[serial][i]) begin
+        fail($sformatf("readback 0x42 returned 0x%08h: window %0d pair %0d reads stale, although a descriptor ahead of the readback reads it",
+                       value, (i >= 16) ? 1 : 0, (i >= 16) ? i - 16 : i));
+        return;
+      end
+    end
     for (int i = 0; i < 24; i++) begin
       window = (i >= 16) ? 1 : 0;
       pair = window ? i - 16 : i;
@@ -403,6 +419,7 @@ module dru_tb;
     block_computed[slot] = 1'b0;
     block_sequence[slot] = ctu_index;
     block_serial[slot] = block_count;
+    block_command[slot] = command_count;
     block_count++;
     blocks_in_flight++;
     ctu_blocks[ctu_index]++;
@@ -489,9 +506,54 @@ module dru_tb;
     readback_address[serial] = address;
     readback_value[serial] = value;
     readback_accepted[serial] = cycle;
+    readback_command[serial] = command_count;
     for (int i = 0; i < 24; i++)
       readback_generation[serial][i] = (i >= 16) ? stream_generation[1][i - 16] : stream_generation[0][i];
+
+    // Every descriptor ahead is dispatched before the readback takes effect, so a pair
+    // that one of them reads at its current generation must read fresh.
+    readback_fresh[serial] = '0;
+    for (int b = 0; b < BLOCKS; b++)
+      if (block_used[b])
+        for (int w = 0; w < 2; w++)
+          for (int k = 0; k < 2; k++)
+            if (block_generation[b][w][k] == stream_generation[w][block_pair[b][w][k]])
+              readback_fresh[serial][16 * w + block_pair[b][w][k]] = 1'b1;
     readback_pending.push_back(serial);
+  endfunction
+
+  // What a descriptor still waits for, or an empty string once it may have been dispatched
+  function automatic string dispatch_wait(input int slot);
+    int pair;
+    if (ctu_loaded[block_sequence[slot]] < 0)
+      return "its CTU";
+    for (int w = 0; w < 2; w++) begin
+      for (int k = 0; k < 2; k++) begin
+        pair = block_pair[slot][w][k];
+        if (!completed.exists(completion_key(w, pair, block_generation[slot][w][k])))
+          return $sformatf("the refill of window %0d pair %0d", w, pair);
+      end
+    end
+    return "";
+  endfunction
+
+  // Oldest descriptor taken before packet number limit that cannot have been dispatched yet
+  function automatic int oldest_waiting(input longint limit);
+    int oldest;
+    oldest = -1;
+    for (int b = 0; b < BLOCKS; b++)
+      if (block_used[b] && block_command[b] < limit && (oldest < 0 || block_command[b] < block_command[oldest]))
+        if (dispatch_wait(b) != "")
+          oldest = b;
+    return oldest;
+  endfunction
+
+  function automatic void check_held_commands();
+    int oldest;
+    oldest = oldest_waiting(command_count);
+    if (oldest >= 0 && command_count - block_command[oldest] > COMMAND_HELD)
+      fail($sformatf("cmd_ready stayed high with %0d packets taken from the descriptor of block (%0d, %0d) on, which still waits for %s",
+                     command_count - block_command[oldest], block_x[oldest], block_y[oldest], dispatch_wait(oldest)));
   endfunction
 
   function automatic void take_command(input logic [63:0] packet);
@@ -501,6 +563,8 @@ module dru_tb;
       2'd2: take_origin(packet);
       default: take_readback(packet);
     endcase
+    command_count++;
+    check_held_commands();
   endfunction
 
   // Fill beats. The fill port has a registered ready, so the unit may take up to two
@@ -682,6 +746,12 @@ module dru_tb;
       end
       key = readback_pending[chosen];
       readback_pending.delete(chosen);
+      oldest = oldest_waiting(readback_command[key]);
+      if (oldest >= 0) begin
+        fail($sformatf("readback of 0x%02h answered (0x%08h) while the descriptor of block (%0d, %0d) ahead of it still waits for %s",
+                       beat[61:55], beat[31:0], block_x[oldest], block_y[oldest], dispatch_wait(oldest)));
+        return;
+      end
       if (beat[54:32] != 0)
         fail($sformatf("readback response %016h has reserved bits set", beat));
       else if (readback_address[key] == 66)
@@ -1838,6 +1908,99 @@ module dru_tb;
     wait_for("crowded traffic", 30000);
   endtask
 
+  // Both windows filled at fixed origins, with lambda[37] at 0x0109
+  task automatic order_start();
+    picture_style = 1;
+    cmd_gap = 0;
+    fill_gap = 0;
+    src_gap = 0;
+    res_stall = 0;
+    reset_unit(16);
+    for (int i = 0; i < 64; i++)
+      send_lambda(i, (i == 37) ? 16'h0109 : pick(0, 4095));
+    move_window(0, 80, 512, 0, 1'b0);
+    move_window(1, 84, 512, 0, 1'b0);
+    wait_fills(4000);
+  endtask
+
+  function automatic longint packets_sent();
+    return command_count + cmd_queue.size() + cmd_busy;
+  endfunction
+
+  // Wait until the port has taken packet number total - 1, then hold the sender back.
+  // The port is full while its descriptor waits, so cmd_ready must stay low and no
+  // readback may be answered. A high cmd_ready is reported at the end of the hold, so
+  // that a response out of order, the worse fault, is reported first.
+  task automatic hold_port(input string what, input longint total, input int length);
+    longint start;
+    int answered;
+    int high;
+    start = cycle;
+    while (command_count < total) begin
+      cycles(1);
+      if (cycle - start > 200) begin
+        fail($sformatf("%0d packets up to %s not taken after 200 cycles", total - command_count, what));
+        return;
+      end
+    end
+    cycles(2);
+
+    answered = readbacks_checked;
+    high = -1;
+    for (int t = 0; t < length; t++) begin
+      cycles(1);
+      if (cmd_ready && high < 0)
+        high = t + 3;
+      if (readbacks_checked != answered) begin
+        fail($sformatf("readback answered %0d cycles after %s, while the descriptor ahead of it waits", t + 3, what));
+        return;
+      end
+    end
+    if (high >= 0)
+      fail($sformatf("cmd_ready high %0d cycles after %s, while the descriptor waits and the port is full", high, what));
+  endtask
+
+  // A descriptor for CTU 0 before any source beat, then lambda writes and readbacks of
+  // its own entry. The block keeps 0x0109 and each readback sees the write ahead of it.
+  task automatic run_held_for_ctu();
+    int ctu_index;
+    longint base;
+    order_start();
+    src_hold = 1'b1;
+    ctu_index = add_ctu(41, 8, 1, 12);
+    queue_ctu(ctu_index);
+    base = packets_sent();
+    send_block(ctu_index, 1'b0, 334, 69, 37, 12, 0, 29, -3);
+    send_lambda(37, 16'h752e);
+    send_readback(37);
+    send_lambda(37, 16'h3a05);
+    send_readback(37);
+    hold_port("the lambda write behind the descriptor", base + 2, 400);
+    src_hold = 1'b0;
+    wait_for("the block held for its CTU", 4000);
+  endtask
+
+  // A descriptor that reads inter-view pair 0 while its refill is held back, then a
+  // readback of the stale pairs, which must show pair 0 fresh
+  task automatic run_held_for_refill();
+    int ctu_index;
+    longint base;
+    order_start();
+    ctu_index = add_ctu(48, 8, 1, -5);
+    queue_ctu(ctu_index);
+    while (src_drive_sequence <= ctu_index)
+      cycles(1);
+
+    fill_hold = 1'b1;
+    base = packets_sent();
+    move_window(0, 81, 512, 0, 1'b1);
+    send_block(ctu_index, 1'b0, 386, 66, 7, -5, -4, -201, 28);
+    send_readback(66);
+    hold_port("the readback behind the descriptor", base + 3, 400);
+    fill_hold = 1'b0;
+    wait_for("the block held for a refill", 4000);
+  endtask
+
   // Python model vectors
   function automatic bit vector_file_ready(input string name);
     int handle;
@@ -1898,7 +2061,69 @@ module dru_tb;
       fail($sformatf("%0d of the %0d beats of model_results.hex arrived", vectors_checked, results));
   endtask
 
+  task automatic run_test(input string name);
+    vector_mode = 1'b0;
+    source_from_vectors = 1'b0;
+    case (name)
+      "workload": begin
+        cycle_limit = cycle + 40000;
+        run_train(6, 1'b0, "block_cycles");
+      end
+      "equal_seeds": begin
+        cycle_limit = cycle + 40000;
+        run_train(5, 1'b1, "equal_block_cycles");
+      end
+      "origin_moves": begin
+        cycle_limit = cycle + 40000;
+        run_origin_moves();
+      end
+      "ctu_ahead": begin
+        cycle_limit = cycle + 40000;
+        run_ctu_ahead();
+      end
+      "edges": begin
+        cycle_limit = cycle + 25000;
+        run_edges();
+      end
+      "resets": begin
+        cycle_limit = cycle + 40000;
+        run_resets();
+      end
+      "stalls": begin
+        cycle_limit = cycle + 50000;
+        run_stalls(run_seed % 2);
+      end
+      "registers": begin
+        cycle_limit = cycle + 25000;
+        run_registers();
+      end
+      "positions": begin
+        cycle_limit = cycle + 25000;
+        run_positions();
+      end
+      "contention": begin
+        cycle_limit = cycle + 40000;
+        run_contention();
+      end
+      "held_for_ctu": begin
+        cycle_limit = cycle + 8000;
+        run_held_for_ctu();
+      end
+      "held_for_refill": begin
+        cycle_limit = cycle + 8000;
+        run_held_for_refill();
+      end
+      "model": begin
+        cycle_limit = cycle + 50000;
+        run_model();
+      end
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    int first;
+
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", run_seed));
     rng = mix(run_seed * 32'h9e3779b9 + 1) | 1;
@@ -1910,53 +2135,15 @@ module dru_tb;
       stream_first[w] = 1'b1;
     end
     cycles(3);
-    case (test)
-      "workload": begin
-        cycle_limit = 40000;
-        run_train(6, 1'b0, "block_cycles");
+
+    // +test may name several programs, separated by commas, which run in turn
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test.getc(i) == ",") begin
+        run_test(test.substr(first, i - 1));
+        first = i + 1;
       end
-      "equal_seeds": begin
-        cycle_limit = 40000;
-        run_train(5, 1'b1, "equal_block_cycles");
-      end
-      "origin_moves": begin
-        cycle_limit = 40000;
-        run_origin_moves();
-      end
-      "ctu_ahead": begin
-        cycle_limit = 40000;
-        run_ctu_ahead();
-      end
-      "edges": begin
-        cycle_limit = 25000;
-        run_edges();
-      end
-      "resets": begin
-        cycle_limit = 40000;
-        run_resets();
-      end
-      "stalls": begin
-        cycle_limit = 50000;
-        run_stalls(run_seed % 2);
-      end
-      "registers": begin
-        cycle_limit = 25000;
-        run_registers();
-      end
-      "positions": begin
-        cycle_limit = 25000;
-        run_positions();
-      end
-      "contention": begin
-        cycle_limit = 40000;
-        run_contention();
-      end
-      "model": begin
-        cycle_limit = 50000;
-        run_model();
-      end
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    end
     cycles(4);
     finish_run();
   end
