@@ -1,12 +1,12 @@
 // Packet decoder
 //
 // A packet stays in the port register until it takes effect. Lambda writes, origin writes
-// and readback requests take effect there, and an origin write waits until the issue stage
-// is empty and no pair of its window is armed, so every descriptor sees exactly the origins
-// of the packets ahead of it. A descriptor first registers its window coordinates, is then
-// clamped and turned into the engine descriptor on its way into the issue stage, and leaves
-// for the engine with the most free queue entries once its CTU is loaded and its pairs are
-// fresh. The decoder also keeps the state of every physical pair.
+// and readback requests take effect there once the issue stage is empty, so every packet
+// behind a waiting descriptor waits too, and an origin write also waits until no pair of
+// its window is armed. A descriptor first registers its window coordinates, is then clamped
+// and turned into the engine descriptor on its way into the issue stage, and leaves for the
+// engine with the most free queue entries once its CTU is loaded and its pairs are fresh.
+// The decoder also keeps the state of every physical pair.
 module dru_packet_decoder (
     input  wire         clk,
     input  wire         rst_sync_n,
@@ -108,9 +108,10 @@ module dru_packet_decoder (
 
     wire prepare = (command_descriptor | command_origin) & ~prepared;
     wire issue_load = command_descriptor & prepared & ~issue_full;
+    wire lambda_apply = command_lambda & ~issue_full;
     wire origin_apply = command_origin & prepared & ~issue_full & ~origin_window_armed;
-    wire readback_apply = command_readback & ~readback_valid;
-    wire command_leave = issue_load | command_lambda | origin_apply | readback_apply;
+    wire readback_apply = command_readback & ~issue_full & ~readback_valid;
+    wire command_leave = issue_load | lambda_apply | origin_apply | readback_apply;
 
     wire command_take = cmd_valid & ready_q;
     wire command_full_next = command_take | (command_full & ~command_leave);
@@ -340,7 +341,7 @@ module dru_packet_decoder (
 
             dru_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (~rst_local_n | (command_lambda & (command[61:56] == INDEX))),
+                .enable      (~rst_local_n | (lambda_apply & (command[61:56] == INDEX))),
                 .test_enable (scan_en),
                 .gated_clock (entry_clock)
             );
