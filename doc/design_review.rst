@@ -71,8 +71,9 @@ of both levels and reopens R7.
        falls and accept transfers that the reset then discards.
      - serious
      - Each ready output, and ``res_valid``, is ANDed with the reset
-       synchronizer's output, with a ``set_max_delay`` of 500 ps from the
-       ``rst_n`` pin.
+       synchronizer's output. The path from the ``rst_n`` pin to these
+       outputs is bounded by a ``set_max_delay`` of 1,818 ps in mode
+       ``func`` (two periods, port delays included).
      - resets (reset in mid-traffic on every port, an access in the first
        cycle after reset), four-state reset simulation
    * - R6

@@ -168,9 +168,13 @@ driven from a register of the top and are synchronous.
      - Value
    * - Minimum pulse
      - 16 cycles of ``clk``
-   * - Ready outputs and ``res_valid`` after ``rst_n`` falls
-     - Low within the bounded reset path (``set_max_delay`` of two periods
-       in ``func``, port delays included)
+   * - ``fill_ready``, ``cmd_ready``, ``src_ready`` and ``res_valid``
+       after ``rst_n`` falls
+     - Fall asynchronously to ``clk``, within the bounded reset path
+       (``set_max_delay`` of two periods in ``func``, port delays
+       included). A receiver can see either level at the first edge after
+       ``rst_n`` falls, and sees them low from the second edge until the
+       unit leaves reset
    * - Top units out of reset
      - 3 cycles after ``rst_n`` rises
    * - Engines out of reset

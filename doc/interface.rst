@@ -275,7 +275,10 @@ Origin write
 
 An origin write changes the origin of one window. Every physical pair whose
 picture pair is in the new window range but not in the old one is made stale
-and armed, and its row count starts at 0. When ``origin_y`` changes, or on
+and armed, and its row count starts at 0. The window range is picture pairs
+``origin_x`` to ``origin_x + 15`` in window 0 and to ``origin_x + 7`` in
+window 1. Ranges do not wrap at 256, so a move from ``origin_x`` 250 to 4
+arms every pair. When ``origin_y`` changes, or on
 the first origin write of the window after reset, every pair of that window
 is made stale and armed. An origin write is held while every earlier
 packet has not taken effect, and while any pair of its window is still
@@ -302,9 +305,11 @@ reset, each window needs an origin write ahead of the first descriptor, since
 a descriptor that reads a stale pair which no origin write has armed waits
 for good.
 
-The command port works like the fill port. A packet that must wait is held
-inside the port, every packet behind it waits, and ``cmd_ready`` falls once
-the port's registers are full. A descriptor is held while its CTU number is not loaded in
+Like ``fill_ready``, ``cmd_ready`` comes from a register. A packet that must
+wait is held inside the port, every packet behind it waits, and
+``cmd_ready`` falls once the port's registers are full. The port holds at
+most two packets, a descriptor that waits for dispatch and the packet behind
+it. A descriptor is held while its CTU number is not loaded in
 its slot, while any physical pair that it reads in either window is stale, or
 while no engine has a free queue entry. It is then dispatched to the engine
 with the most free queue entries (the lowest engine number on a tie), with
@@ -316,15 +321,18 @@ Readback
 
 A readback request is answered with one beat on the result stream. Its value
 is the register as it stands once every packet before it has taken effect.
+Fills change the stale pairs register at any time, so its value is taken in
+some cycle between that moment and the response.
 
 Result stream
 -------------
 
 Each block gives two beats, the inter-view result and then the temporal
-result, one after the other. Blocks dispatched to one engine come out in
-dispatch order. The order between blocks of different engines, and between
-results and readback responses, is free. A block retires when its second beat
-is accepted.
+result, one after the other with no other beat between them. Blocks
+dispatched to one engine come out in dispatch order, and readback responses
+come in request order. The order between blocks of different engines, and
+between results and readback responses, is free. A block retires when its
+second beat is accepted.
 
 .. list-table:: Result beat (kind 0 inter-view, kind 1 temporal)
    :header-rows: 1

@@ -121,11 +121,18 @@ second. The engine sends two result beats per block, inter-view first.
 Throughput
 ----------
 
-An engine needs about 48 cycles for a block when no other requester wants its
-banks. The 28 paired reads take one cycle each, the last response arrives 6
-cycles after the last request, and the vertical phase of the second window
-with the cost compare and the result beats takes about 10 more. The remaining
-16 of the 64 cycles are the contention budget.
+With blocks waiting in its queue, an engine spends about 48 cycles on each
+block when no other requester wants its banks. The 28 paired reads take one
+cycle each, the last response arrives 6 cycles after the last request, and the
+vertical phase of the second window with the cost compare and the result beats
+takes about 10 more. The remaining 16 of the 64 cycles are the contention
+budget. These 48 cycles are the time per block in a stream, where the blocks
+in an engine's queue overlap. They are not the latency of one block. A block
+alone on an idle unit, with both windows and its CTU's source loaded, gives
+its second result beat 120 cycles after its descriptor is accepted. The
+registers run of the testbench (``+test=registers +seed=8``, as
+``signoff run signoff/dru_top.toml --only design,bench`` runs it) measures
+this and prints it as ``lone block latency``.
 
 Each CTU of 64 blocks takes 1,024 cycles of the unit. The streams then run at
 these rates.
@@ -410,13 +417,14 @@ Each ready output of the top and ``res_valid`` is the AND of its register and
 the synchronizer's output, so it falls with ``rst_n`` and not two edges later.
 The path from the ``rst_n`` pin through the synchronizer's clear to these
 output pins is a combinational path from an asynchronous input, so it is
-bounded by ``set_max_delay 1818`` (two periods) with the port delays
-counted. With ``rst_n`` arriving 273 ps (30%) after an edge and the largest
+bounded by ``set_max_delay 1818`` in mode ``func`` (two periods) with the
+port delays counted. With ``rst_n`` arriving 273 ps (30%) after an edge and the largest
 output budget of 455 ps, that leaves the path itself 1,090 ps, and a sender
 sees the ready outputs low before the second edge after ``rst_n`` falls. A
 transfer at the first edge after ``rst_n`` falls may therefore be lost, as
 the interface allows, and none is accepted later. The longest such path, to
-``fill_ready`` on the north edge, is estimated at 320 ps.
+``fill_ready`` on the north edge, is estimated at 320 ps. No timing run has
+measured it yet.
 
 Scan
 ----

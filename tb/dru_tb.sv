@@ -235,6 +235,7 @@ module dru_tb;
   int block_generation [BLOCKS][2][2];
   int block_serial [BLOCKS];
   longint block_command [BLOCKS];
+  longint block_taken [BLOCKS];
   int blocks_in_flight = 0;
   int block_count = 0;
   int open_candidates [$];
@@ -280,6 +281,7 @@ module dru_tb;
   longint first_result = -1;
   longint last_result = -1;
   int measured_blocks = 0;
+  longint last_latency = -1;
 
   task automatic reset_model();
     for (int i = 0; i < 64; i++)
@@ -420,6 +422,7 @@ module dru_tb;
     block_sequence[slot] = ctu_index;
     block_serial[slot] = block_count;
     block_command[slot] = command_count;
+    block_taken[slot] = cycle;
     block_count++;
     blocks_in_flight++;
     ctu_blocks[ctu_index]++;
@@ -714,6 +717,7 @@ module dru_tb;
     blocks_in_flight--;
     blocks_checked++;
     ctu_retired[ctu_index]++;
+    last_latency = cycle - block_taken[slot];
     if (ctu_last[ctu_index] && ctu_retired[ctu_index] == ctu_blocks[ctu_index])
       ctu_released[ctu_index] = cycle;
     if (measuring)
@@ -1688,6 +1692,12 @@ module dru_tb;
     while (src_drive_sequence <= ctu_index)
       cycles(1);
     cycles(2 * STALE_LAG);
+
+    // a lone block on an idle unit, from its descriptor to its second beat
+    send_at(ctu_index, 1'b0, 8 * col, 8 * row, 0, 160, 8, 96, 8);
+    wait_for("a lone block", 1000);
+    $display("lone block latency %0d cycles", last_latency);
+
     res_stall = 100;
     cycles(2);
     send_blocks(ctu_index, 0, 64, NEAR, 1'b1);
