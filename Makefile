@@ -9,20 +9,29 @@ THREADS ?= 8
 export CPUS THREADS
 
 # A stage's result can follow its thread count (placement and routing split
-# the die among their threads), so every stage has its own pinned count. The
-# engine's stages run at 12 threads, since the top waits for the engine and
-# nothing else of its size runs beside it. The top's floorplan to global
-# placement run at 10, its placement and tree at 8, its swap ECO at 3 and
-# every other stage from the global route on at 14 (runs/top-fourth-pass.rst,
-# runs/top-fifth-pass.rst); the top's third round at 14 and its skew stage at
-# 8 (runs/clock-skew-eco.rst). The two levels' detailed routes do not fit the
-# 47 GB machine side by side (about 24 GB each). Give CPUS 14 cores for the
-# top and 12 for the engine.
+# the die among their threads), so the stages of a level keep the counts
+# that the logs of the recorded databases show: the engine's stages at
+# THREADS (8) up to its first ECO round, its second round, final stage and
+# views at 5 (runs/engine-third-pass.rst); the top's floorplan to global
+# placement at 10, its placement and tree at 8, its swap ECO at 3 and every
+# other stage from the global route on at 14 (runs/top-fourth-pass.rst,
+# runs/top-fifth-pass.rst). The clock skew ECO's rounds (runs/clock-skew-eco.rst):
+# the engine's skew stage at 5, the top's third round at 14 and its skew stage
+# at 8. The two levels' detailed routes do not fit the
+# 47 GB machine side by side (about 24 GB each). Give CPUS 14 cores for
+# the top. (The engine at 12 threads throughout placed and routed
+# differently: its first ECO round then made 728 hold buffers, and their
+# route stayed at 2,462 violations, runs/order-and-reset-path.rst.)
 # THREADS_LEVEL_STAGE overrides one stage; the count is no input of the
 # stage's stamp.
-ENGINE_THREADS ?= 12
-$(foreach stage,synth floorplan pdn global_place place cts global_route route eco eco2 eco3 eco4 skew final abstract,\
-  $(eval THREADS_dru_engine_$(stage) ?= $(ENGINE_THREADS)))
+$(foreach stage,synth floorplan pdn global_place place cts global_route route eco,\
+  $(eval THREADS_dru_engine_$(stage) ?= 8))
+THREADS_dru_engine_eco2 ?= 5
+THREADS_dru_engine_eco3 ?= 8
+THREADS_dru_engine_eco4 ?= 8
+THREADS_dru_engine_skew ?= 5
+THREADS_dru_engine_final ?= 5
+THREADS_dru_engine_abstract ?= 5
 THREADS_dru_top_floorplan ?= 10
 THREADS_dru_top_pdn ?= 10
 THREADS_dru_top_global_place ?= 10
