@@ -166,7 +166,7 @@ $(2)-route: $(2)-global-route
 	@flow/route_result.sh build/$(1)/logs/route.log
 
 $(2)-eco: $(2)-route
-	@STAGE_THREADS=$$(THREADS_$(1)_eco) $$(STAGE) $(1) eco build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_eco) $$(STAGE) $(1) eco build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl $(wildcard flow/settings/$(1).eco.tcl) \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=route $$(OPENROAD) flow/extract.tcl && env LEVEL=$(1) $$(OPENROAD) flow/eco.tcl'
 	@flow/route_result.sh build/$(1)/logs/eco.log
