@@ -11,12 +11,11 @@ simulation reads both levels' netlists together with the SRAM models in
 ``rtl/macros``. Everything here is at SS, 0.63 V and 100 C with 5% OCV
 unless it says otherwise.
 
-The hand-off views come from the clock skew ECO's databases (release 1.1),
-which continue the release 1.0 databases, rebuilt from a clean checkout,
-with clock driver swaps at both levels and a third ECO round at the top
-(runs/clock-skew-eco.rst). Both levels pass the sign-off command there, but
-the skew across both levels is still over its limit, so the design is not
-signed off as the specification defines it. The last section lists what is
+The hand-off views come from the final databases of both levels as
+``make signoff`` builds them from a clean checkout (runs/order-and-reset-path.rst,
+commit 7b4426a). Both levels pass the sign-off command there, but the skew
+across both levels is still over its limit, so the design is not signed
+off as the specification defines it. The last section lists what is
 open.
 
 Ports and pins
@@ -149,9 +148,9 @@ with skew within 100 ps. The figures to balance to are those of the clock
 report on the signed routed netlists (``make clock-report
 SCRIPT_STAGE=final``, files ``build/scripts/clock_report/SS.txt`` and
 ``FF.txt``), whose line for all sinks gives the insertion range and the
-skew. On the hand-off pair they read 423.2 to 535.4 ps at SS and 283.5
-to 396.8 ps at FF, so the skew (112.2 ps at SS, 113.3 ps at FF) misses the
-limit (runs/reports/clock_report_skew_eco.txt).
+skew. On the hand-off pair they read 440.6 to 567.7 ps at SS and 289.2
+to 423.2 ps at FF, so the skew (127.1 ps at SS, 133.9 ps at FF) misses the
+limit (runs/reports/clock_report_order_reset.txt).
 
 Reset
 -----
@@ -497,9 +496,9 @@ in the engine channels were rerouted round the engines). The fourth pass
 (runs/top-fourth-pass.rst) makes both changes at its clock tree stage: one
 delay buffer, and each engine output whose load lies over 30 um away and
 whose setup is short buffered at the pin (10 outputs; 4 on the fifth
-pass). The hand-off set in build/handoff is made from the clock skew
-ECO's pair (runs/clock-skew-eco.rst, commit a04fc74), with the final
-stage's M9 split.
+pass). The hand-off set in build/handoff is made from the final databases
+of the new run (runs/order-and-reset-path.rst, commit 7b4426a), with the
+final stage's M9 split.
 
 Note that the clock reports of the routed levels have measured more than
 80 ps between the levels (README, Targets against measured results). Every
@@ -525,20 +524,19 @@ with the run and commit named above it. A group passes when both slacks are
 at least 0.
 
 The table below comes from ``scripts/budget_check.tcl``, run for func and
-shift at SS and FF by ``make handoff -o engine -o top`` (build/handoff/budgets,
-commit a04fc74) on the netlists and extraction of the final databases of
-the clock skew ECO: the engine's skew stage (commit a2e6661) and the top's
-third ECO round and skew stage (commit a0ce055). The script's budget column
-is the outside delay of the engine's constraints (409 ps in ``func``,
+shift at SS and FF by the hand-off step of ``make -j3 signoff`` (build/handoff/budgets
+of the new run, commit 7b4426a, runs/order-and-reset-path.rst) on the
+netlists and extraction of both levels' final databases. The script's budget
+column is the outside delay of the engine's constraints (409 ps in ``func``,
 273 ps for the scan ports); what the top may spend of it after the clock
 offset is in the setup table above. In the script's ``win_req`` input row
 are the credit paths. All four runs print PASS; in ``shift`` every group
 has more than 6.4 ns of setup slack and the hold figures of ``func``, the
-scan rows aside (scan input hold 306.2 ps at SS, 190.3 ps at FF). On the
-fifth pass (commit 876d8d4) the same check gave the source group +70.1 ps
-and ``win_rsp`` hold +8.4 ps.
+scan rows aside (scan input hold 156.7 ps at SS, 76.0 ps at FF). Release
+1.1's pair gave the source group +8.9 ps of setup and ``win_rsp`` +21.5 ps
+of hold in the same check.
 
-.. list-table:: Engine boundary against flat timing in ``func``, clock skew ECO pair
+.. list-table:: Engine boundary against flat timing in ``func``, new run
    :header-rows: 1
 
    * - Group
@@ -548,72 +546,70 @@ and ``win_rsp`` hold +8.4 ps.
      - Verdict
    * - ``win_req_*`` out
      - 409 ps
-     - 109.8 ps
-     - 79.9 ps
+     - 122.5 ps
+     - 95.0 ps
      - pass
    * - ``win_req_credit`` in
      - 409 ps
-     - 305.5 ps
-     - 102.4 ps
+     - 359.6 ps
+     - 39.3 ps
      - pass
    * - ``win_rsp_*`` in
      - 409 ps
-     - 273.6 ps
-     - 21.5 ps
+     - 265.1 ps
+     - 16.4 ps
      - pass
    * - ``blk_*`` in
      - 409 ps
-     - 219.9 ps
-     - 41.5 ps
+     - 161.4 ps
+     - 11.5 ps
      - pass
    * - ``src_*`` in
      - 409 ps
-     - 8.9 ps
-     - 68.3 ps
+     - 86.9 ps
+     - 38.5 ps
      - pass
    * - ``res_*`` out
      - 409 ps
-     - 37.9 ps
-     - 74.5 ps
+     - 63.7 ps
+     - 83.9 ps
      - pass
    * - ``res_ready`` in
      - 409 ps
-     - 261.1 ps
-     - 101.0 ps
+     - 197.6 ps
+     - 112.0 ps
      - pass
    * - ``rst_n`` in
      - 409 ps
-     - 79.1 ps
-     - 126.2 ps
+     - 97.5 ps
+     - 144.9 ps
      - pass
    * - ``scan_in`` in
      - 273 ps
-     - 41.3 ps
-     - 61.8 ps
+     - 126.6 ps
+     - 69.7 ps
      - pass
    * - ``scan_out`` out
      - 273 ps
-     - 81.7 ps
-     - 109.1 ps
+     - 95.1 ps
+     - 92.7 ps
      - pass
 
-The source group's setup slack (8.9 ps, engine_src_data[65] into
-``u_engine3``) and the result group's (37.9 ps, ``u_engine2`` res_valid
-into the result port registers) are the least margins, both on the top's
-side, and the source port registers are among the top's latest clock sinks.
-Hold inside the top passes on this pair (README, flat timing).
+The result group's setup slack (63.7 ps, ``u_engine1`` res_valid into the
+result merge's pointer) and the descriptor group's hold slack (11.5 ps,
+block_data[51] into ``u_engine1``) are the least margins.
 
 Sign-off status
 ---------------
 
-Release 1.1 is the clock skew ECO's pair (runs/clock-skew-eco.rst), which
-carries on release 1.0, the clean rebuild of commit c932899
-(runs/clean-rebuild.rst). ``signoff run signoff/dru_engine.toml`` gives
-SIGNOFF PASS on its engine (28 checks, 29 with ``--release``), and
+The hand-off set comes from the new run of both levels
+(runs/order-and-reset-path.rst, commit 7b4426a). ``signoff run
+signoff/dru_engine.toml`` gives SIGNOFF PASS on its engine (28 checks), and
 ``signoff run signoff/dru_top.toml`` gives SIGNOFF PASS on its top (29
-checks, 30 with ``--release``). The project's own checks pass on the pair
-except the clock report, so the design is not signed off as the
-specification defines it.
+checks). The project's own checks pass on the pair except the clock report,
+so the design is not signed off as the specification defines it. Release
+1.1's views come from the RTL before the command-order mend of the decoder
+(Atitlan-DRU interface, Command stream), and must not be mixed with these.
 
 .. list-table::
    :header-rows: 1
@@ -625,11 +621,11 @@ specification defines it.
    * - ``dru_top``
      - none in the sign-off command
    * - Both levels
-     - Skew across both levels against 100 ps (clock report: 112.2 ps at
-       SS, 113.3 ps at FF). The neighbours that balance to this unit's
+     - Skew across both levels against 100 ps (clock report: 127.1 ps at
+       SS, 133.9 ps at FF). The neighbours that balance to this unit's
        clock port must allow for it. Flat timing of both levels passes
 
 The engine budgets pass the flat check above on the release pair. The
-top's IR drop passes with its bump pattern as power sources (1.32% on the
-worst rail on the release 1.1 database), and its DRC passes beyond the
+top's IR drop passes with its bump pattern as power sources (1.31% on the
+worst rail), and its DRC passes beyond the
 rules that stock blocks break.

@@ -418,13 +418,42 @@ the synchronizer's output, so it falls with ``rst_n`` and not two edges later.
 The path from the ``rst_n`` pin through the synchronizer's clear to these
 output pins is a combinational path from an asynchronous input, so it is
 bounded by ``set_max_delay 1818`` in mode ``func`` (two periods) with the
-port delays counted. With ``rst_n`` arriving 273 ps (30%) after an edge and the largest
-output budget of 455 ps, that leaves the path itself 1,090 ps, and a sender
-sees the ready outputs low before the second edge after ``rst_n`` falls. A
-transfer at the first edge after ``rst_n`` falls may therefore be lost, as
-the interface allows, and none is accepted later. The longest such path, to
-``fill_ready`` on the north edge, is estimated at 320 ps. No timing run has
-measured it yet.
+port delays counted. A sender then sees the ready outputs low before the
+second edge after ``rst_n`` falls. A transfer at the first edge after
+``rst_n`` falls may therefore be lost, as the interface allows, and none is
+accepted later. OpenSTA times the synchronizer's clear-to-output arcs only
+with ``sta_preset_clear_arcs_enabled`` set, which the top's flow and flat
+timing set. Like every input delay, the 273 ps of ``rst_n`` count from the
+mean clock arrival at the port registers, while the bound leaves out the
+capture clock's latency. The path itself therefore has 1,818 ps less 273 ps,
+the output budget (365 to 455 ps) and that mean arrival. On the routed top
+the mean arrival is 548 ps at SS, and the paths measure as below, the
+synchronizer's clear-to-output delay and the port buffers included (the top's
+final stage, flow/reset_report.tcl, mode ``func``).
+
+.. list-table:: Reset path from the ``rst_n`` pin, routed top
+   :header-rows: 1
+
+   * - Output
+     - SS
+     - Slack at SS
+     - FF
+   * - ``fill_ready``
+     - 392 ps
+     - 150 ps
+     - 230 ps
+   * - ``cmd_ready``
+     - 448 ps
+     - 184 ps
+     - 279 ps
+   * - ``src_ready``
+     - 463 ps
+     - 215 ps
+     - 295 ps
+   * - ``res_valid``
+     - 423 ps
+     - 164 ps
+     - 246 ps
 
 Scan
 ----

@@ -73,3 +73,13 @@ skew-top-eco3,dru_top,eco3,8.7,0,1.7,0,"0 (router 81, 6, 7, 0; 37,686 of 37,689 
 skew-top-skew,dru_top,skew,4.8,0,6.4,0,"0 (no wire changed; 955 clock drivers at L; skew across both levels 112.2 ps at SS, 113.3 ps at FF)",not read,clock-skew-eco.rst
 skew-engine-record,dru_engine,final,9.7,0,8.0,0,"0 (signoff drc); SIGNOFF PASS with --record, 28 checks; SIGNOFF PASS with --release, 29 checks",11746 (cell area),clock-skew-eco.rst
 skew-top-record,dru_top,final,13.9,0,6.4,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS with --record, 29 checks; SIGNOFF PASS with --release, 30 checks",5640 (cell area),clock-skew-eco.rst
+order-engine-12-threads,dru_engine,eco,14.0,0,-5.4,71,"2,462 (first ECO round's incremental route, 728 hold and 83 slew buffers, stuck for 60 passes; stage failed)",14832,order-and-reset-path.rst
+order-engine-eco-margin-8,dru_engine,eco,14.0,0,-5.4,71,"1,637 (trial outside the flow: 8 ps hold margin, 219 hold buffers, incremental route stuck)",14832,order-and-reset-path.rst
+order-engine-eco-full,dru_engine,eco,not read,not read,-15.6,71,"0 (full reroute in 9 passes; hold -15.6 ps at FF on its extraction)",not read,order-and-reset-path.rst
+order-engine-final,dru_engine,final,7.8,0,8.0,71,"0 (signoff drc); SIGNOFF PASS with --record, 28 checks",11786 (cell area),order-and-reset-path.rst
+order-top-preview,dru_top,global_route,-111.7,-6973,met,172,"not run (provisional engine views from the tree stage, outside the flow)",not read,order-and-reset-path.rst
+order-top-global-route,dru_top,global_route,-23.7,-96,met,0,not run,not read,order-and-reset-path.rst
+order-top-route,dru_top,route,-7.0,-7,-0.2,0,"0 (13,834, 2,232, 1,795, 56, 8, 8, 0)",not read,order-and-reset-path.rst
+order-top-eco3,dru_top,eco3,16.3,0,0.8,0,"0 (second round 36, 0; third round 33, 4, 0; every unchanged net kept its wire)",not read,order-and-reset-path.rst
+order-top-skew,dru_top,skew,21.1,0,4.1 (SS),0,"0 (no wire changed; 1,299 clock drivers at L; 123.0 ps across both levels at SS in the stage)",not read,order-and-reset-path.rst
+order-top-record,dru_top,final,20.5,0,1.5,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS with --record, 29 checks; clock report 127.1 ps at SS",5654 (cell area),order-and-reset-path.rst
