@@ -304,3 +304,9 @@ Not done, or open:
   replaces: the first round left -15.6 ps at FF for the second to repair,
   and the second round's own result (+5.2 ps at FF, +8.0 ps after the skew
   stage took back 38 swaps) has no round after it.
+
+Release runs, after the commit of these figures, in the same worktree:
+``signoff run signoff/dru_engine.toml -j 4 --release`` (last check at
+1,204 s): SIGNOFF PASS dru_engine, 29 passed, record 16 of 16. The top's
+``signoff run signoff/dru_top.toml -j 10 --release`` beside it had not
+finished when this record was written.

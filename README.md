@@ -21,8 +21,8 @@ to the ready outputs and `res_valid` is now timed in every stage of the top, in 
 and in flat timing (91fa4cb; before, it had no timed path): 392 to 463 ps at SS on the routed top, with
 150 ps or more of slack. On this machine the flow ran about four times faster than on the machine of the
 earlier records, and both engine ECO rounds now route the whole engine again (7b4426a), because the
-incremental route of the first round's hold buffers did not converge here. The `--release` runs of this
-pair were not finished at this commit. The figures below are the new run's unless a row names release 1.1; earlier passes
+incremental route of the first round's hold buffers did not converge here. With `--release` the engine gives
+SIGNOFF PASS (29 checks, record 16 of 16); the top's `--release` run was not finished at this commit. The figures below are the new run's unless a row names release 1.1; earlier passes
 are in runs/.
 
 Release 1.1 (tag `1.1`) is the best routed database of the RTL before the mends (laid out from commit
@@ -58,7 +58,7 @@ SRAM views or on placement wire estimates with ideal clocks.
 | Top cells at synthesis, engines apart | planned 17,000 (locked 34,000) | 21,627, 6,417 flops | top sign-off run below (size), runs/signoff.csv |
 | SLVT share per level | at most 35% | engine 2.7% of 63,746 cells, top 2.6% of 25,283 (placed databases, which the ECO rounds leave as they are; the final engine has 4.4% and the final top 4.9% after hold buffers); level report passes | `make script-checks SCRIPT_STAGE=final` in the new run (`make -j3 signoff CPUS=0-14 SIGNOFF_FLAGS=--record`, clean worktree of 7b4426a) |
 | Four-state reset check (RTL) | readies low in reset, known after | passes: 16 reset cycles, readies low in reset, known for 200 cycles after | same scripts step |
-| Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine** on the new run's engine: 28 checks passed on its `--record` run (drc, lvs 7 of 7, ir, slack 36 of 36, clocks 10 of 10, electrical 13 of 13, gatesim 24 of 24, equiv, mutants, bench, coverage and the rest); not applicable: frozen, antenna, rebuilt, levels, faults, record. Release 1.1's engine: the same 28, and 29 with `--release` (runs/clock-skew-eco.rst) | new run's engine, `signoff run signoff/dru_engine.toml -j 5 --record` from `make -j3 signoff` (908 s), 7b4426a; runs/order-and-reset-path.rst |
+| Engine full sign-off | SIGNOFF PASS | **SIGNOFF PASS dru_engine** on the new run's engine: 28 checks passed on its `--record` run (drc, lvs 7 of 7, ir, slack 36 of 36, clocks 10 of 10, electrical 13 of 13, gatesim 24 of 24, equiv, mutants, bench, coverage and the rest); not applicable: frozen, antenna, rebuilt, levels, faults, record; with `--release` 29 (record 16 of 16). Release 1.1's engine: the same 28, and 29 with `--release` (runs/clock-skew-eco.rst) | new run's engine, `signoff run signoff/dru_engine.toml -j 5 --record` from `make -j3 signoff` (908 s), 7b4426a; runs/order-and-reset-path.rst; `signoff run signoff/dru_engine.toml -j 4 --release` in the same worktree |
 | Engine routed setup and hold, every mode and corner | clean | setup +7.8 ps at SS, hold +8.0 ps at FF and +8.7 ps at SS in func and shift (release 1.1: +9.7, +8.0 and +16.5 ps) | same run |
 | Engine alone, earliest early to latest late register | (part of S7) | 89.2 ps at SS (311.7 to 400.9 ps, with its own clock port's driving cell; release 1.1: 74.8 ps) | build/dru_engine/logs/skew.log of the new run, 7b4426a |
 | Engine detailed route | no violation | 0 after 9 passes (1,642 s, 8 threads); both ECO rounds route the whole engine again, 0 after 9 passes each; 507,242 um | runs/order-and-reset-path.rst, 7b4426a |
@@ -168,6 +168,8 @@ which the first round did clean in 9 passes.
 
 Open:
 
+- Not finished: the top's `signoff run signoff/dru_top.toml --release` on the new run (the engine's gives
+  SIGNOFF PASS, 29 checks), so the new run is not tagged as a release.
 - The top's third ECO round (flow/settings/dru_top.eco3.tcl) names two clock buffers of release 1.1's tree,
   whose subtree was then the latest. On the new run's top the same names exist and the round ran, but the
   latest sinks before it were behind the decoder's issue clock gate (546.7 ps at SS), not in that subtree,
