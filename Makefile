@@ -84,23 +84,23 @@ build/lib/.unpacked:
 
 # Kit views for streaming
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-KIT_GDS := $(foreach flavour,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_GDS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-# The final stage takes the ECO's database: the engine's second round
-# (its first round's reroute left -12.5 ps of setup and -6.1 ps of hold on
-# the extracted wires). The top takes its second ECO round: the first
-# only swaps L drivers of slow nets to SL and keeps every wire, the second
-# gives clock pins over the slew limit a clock buffer of their own and
-# routes only those nets (flow/settings/dru_top.eco2.tcl,
-# runs/top-fifth-pass.rst); the third and fourth passes' buffering ECOs
-# did not converge in the engine channels (runs/top-third-eco.rst,
-# runs/top-fourth-eco.rst).
+# The final stage of each level takes its clock skew ECO's database, made on
+# its second ECO round's. The engine's rounds repair on the extracted wires
+# and route the level again; the top's first round swaps L drivers of slow
+# nets to SL and keeps every wire, and its second gives clock pins over the
+# slew limit a clock buffer of their own and routes only those nets
+# (flow/settings/dru_top.eco2.tcl, runs/top-fifth-pass.rst). The top's third
+# round (flow/settings/dru_top.eco3.tcl) moved a subtree that was the latest
+# of release 1.1's tree and is not the latest of this one, so the build
+# leaves it out (runs/skew-rvt.rst); make top-eco3 still runs it.
 ENGINE_ROUTED ?= skew
 TOP_ROUTED ?= skew
 SKEW_SOURCE_dru_engine := eco2
-SKEW_SOURCE_dru_top := eco3
+SKEW_SOURCE_dru_top := eco2
 # The top's skew ECO reads the routed engine in a flat session of both levels.
 SKEW_INPUTS_dru_top := build/dru_engine/final.odb flow/clock_skew_blocks.tcl scripts/flat_load.tcl scripts/export_level.tcl constraints/dru_top.func.sdc
 SKEW_FLAT_dru_top := && env LEVEL=dru_engine DATABASE=build/dru_engine/final.odb OUT=build/dru_top/skew_flat/dru_engine $(OPENROAD) scripts/export_level.tcl \
@@ -110,7 +110,7 @@ SKEW_FLAT_dru_top := && env LEVEL=dru_engine DATABASE=build/dru_engine/final.odb
 # The top's final stage times rst_n to the ready outputs and res_valid in
 # both modes at SS and FF (flow/reset_report.tcl), and fails when one misses
 # its bound or has no timed path.
-FINAL_INPUTS_dru_top := flow/reset_report.tcl flow/reset_paths.tcl constraints/dru_top.shift.sdc
+FINAL_INPUTS_dru_top := flow/reset_report.tcl flow/reset_paths.tcl flow/flavours.tcl constraints/dru_top.shift.sdc
 FINAL_CHECKS_dru_top = && for run in func:SS func:FF shift:SS shift:FF; do \
   env LEVEL=dru_top MODE=$${run%:*} CORNER=$${run\#*:} $(OPENROAD) flow/reset_report.tcl || exit 1; done
 
@@ -181,7 +181,7 @@ $(2)-eco2: $(2)-eco
 
 # A third ECO round on the second round's database, for levels with
 # flow/settings/LEVEL.eco3.tcl: at the top it moves one late clock subtree to
-# a nearer driver (runs/clock-skew-eco.rst).
+# a nearer driver (runs/clock-skew-eco.rst). No level's build takes it now.
 $(2)-eco3: $(2)-eco2
 	@STAGE_THREADS=$$(THREADS_$(1)_eco3) $$(STAGE) $(1) eco3 build/$(1)/eco2.odb flow/extract.tcl flow/eco.tcl flow/block_outputs.tcl flow/port_clocks.tcl flow/timing_report.tcl flow/settings/$(1).eco3.tcl \
 	  $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
@@ -205,13 +205,13 @@ $(2)-eco4: $(2)-eco3
 # top a flat session of both levels first gives each engine's own clock
 # latency (flow/clock_skew_blocks.tcl), from the routed engine.
 $(2)-skew: $(2)-$$(SKEW_SOURCE_$(1))
-	@STAGE_THREADS=$$(THREADS_$(1)_skew) $$(STAGE) $(1) skew build/$(1)/$$(SKEW_SOURCE_$(1)).odb flow/extract.tcl flow/clock_skew.tcl \
+	@STAGE_THREADS=$$(THREADS_$(1)_skew) $$(STAGE) $(1) skew build/$(1)/$$(SKEW_SOURCE_$(1)).odb flow/extract.tcl flow/clock_skew.tcl flow/flavours.tcl \
 	  flow/settings/$(1).skew.tcl $$(SKEW_INPUTS_$(1)) $$(COMMON) flow/settings/$(1).tcl flow/settings/$(1).route.tcl constraints/$(1).func.sdc $(4) -- \
 	  bash -c 'env LEVEL=$(1) SOURCE=$$(SKEW_SOURCE_$(1)) $$(OPENROAD) flow/extract.tcl $$(SKEW_FLAT_$(1)) && for phase in plan hold report; do \
 	    env LEVEL=$(1) SKEW_SOURCE=$$(SKEW_SOURCE_$(1)) PHASE=$$$$phase $$(OPENROAD) flow/clock_skew.tcl || exit 1; done'
 
 $(2)-final: $(2)-$(7)
-	@STAGE_THREADS=$$(THREADS_$(1)_final) $$(STAGE) $(1) final build/$(1)/$(7).odb flow/final.tcl flow/grid_width.tcl $(wildcard flow/settings/$(1).final.tcl) flow/timing_report.tcl flow/gds.sh \
+	@STAGE_THREADS=$$(THREADS_$(1)_final) $$(STAGE) $(1) final build/$(1)/$(7).odb flow/final.tcl flow/flavours.tcl flow/grid_width.tcl $(wildcard flow/settings/$(1).final.tcl) flow/timing_report.tcl flow/gds.sh \
 	  $$(FINAL_INPUTS_$(1)) $$(COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(4) $(5) -- \
 	  bash -c 'env LEVEL=$(1) ROUTED=$(7) $$(OPENROAD) flow/final.tcl && flow/gds.sh $(1) "$$(KIT_LEFS) $(filter %.lef,$(4))" "$$(KIT_GDS) $(5)"$(6)$$(FINAL_CHECKS_$(1))'
 endef
@@ -235,7 +235,7 @@ $(eval $(call stages,dru_top,top,$(ENGINE_ABSTRACT),$(ENGINE_VIEWS),$(ENGINE_GDS
 # and one Liberty view for each corner, each from a session of its own
 abstract: engine-final
 	@rm -f build/dru_engine/abstract_early.stamp
-	@STAGE_THREADS=$(THREADS_dru_engine_abstract) $(STAGE) dru_engine abstract build/dru_engine/final.odb build/dru_engine/final.spef flow/abstract.tcl $(COMMON) \
+	@STAGE_THREADS=$(THREADS_dru_engine_abstract) $(STAGE) dru_engine abstract build/dru_engine/final.odb build/dru_engine/final.spef flow/abstract.tcl flow/flavours.tcl $(COMMON) \
 	  flow/settings/dru_engine.tcl constraints/dru_engine.func.sdc -- \
 	  bash -c 'for corner in SS TT FF; do env LEVEL=dru_engine CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done'
 
@@ -249,7 +249,7 @@ ENGINE_EARLY_STAGE = $(if $(wildcard build/dru_engine/cts.odb),cts,place)
 
 abstract-early:
 	@rm -f build/dru_engine/abstract.stamp
-	@$(STAGE) dru_engine abstract_early build/dru_engine/$(ENGINE_EARLY_STAGE).odb flow/abstract.tcl $(COMMON) \
+	@$(STAGE) dru_engine abstract_early build/dru_engine/$(ENGINE_EARLY_STAGE).odb flow/abstract.tcl flow/flavours.tcl $(COMMON) \
 	  flow/settings/dru_engine.tcl flow/settings/dru_engine.route.tcl constraints/dru_engine.func.sdc -- \
 	  bash -c 'for corner in SS TT FF; do env LEVEL=dru_engine CORNER=$$corner ABSTRACT_SOURCE=$(ENGINE_EARLY_STAGE) \
 	    $(OPENROAD) flow/abstract.tcl || exit 1; done'
@@ -373,7 +373,7 @@ clean:
 SCRIPT_STAGE ?= place
 SCRIPTS := build/scripts
 NETLISTS := $(SCRIPTS)/netlist
-SCRIPT_LIBS = $(wildcard build/lib/asap7sc7p5t_*_LVT_SS_*.lib build/lib/asap7sc7p5t_*_SLVT_SS_*.lib)
+SCRIPT_LIBS = $(wildcard $(foreach flavour,L R SL,build/lib/asap7sc7p5t_*_$(flavour)VT_SS_*.lib))
 STA := sta -no_splash -exit
 SCAN_MODELS := rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_64x64.v
 VERILATOR := verilator --binary --timing -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN

@@ -2,6 +2,8 @@
 # the corner in CORNER
 
 source flow/load.tcl
+source flow/flavours.tcl
+read_clock_eco_libs
 
 # The views come from the routed level with its extracted parasitics. Before
 # that exists, ABSTRACT_SOURCE names an earlier stage (cts or place), whose

@@ -1,9 +1,11 @@
-# Clock skew ECO on the routed level: SL clock drivers to their L twins
+# Clock skew ECO on the routed level: clock drivers to slower twins
 #
-# An L cell and its SL twin share footprint and pins, so the swaps keep every
-# wire and the extraction of the routed database stays valid. A swap makes a
-# clock driver about 5 ps slower at SS (4 to 6 ps on the engine's leaf
-# buffers) and delays every sink below it. The clock tree can only be made
+# The flavours of a cell share footprint and pins, so the swaps keep every
+# wire and the extraction of the routed database stays valid. Each swap moves
+# a clock driver one step along the level's clock_skew_flavours (SL, L, then
+# R where the level allows it). SL to L makes a driver about 5 ps slower at
+# SS (4 to 6 ps on the engine's leaf buffers), L to R 6 to 10 ps, and each
+# delays every sink below it. The clock tree can only be made
 # later this way, so each sink is moved towards the latest late arrival of
 # the level: the skew that the clock report reads is the latest late arrival
 # less the earliest early one, and the early sinks are the ones that move.
@@ -23,11 +25,24 @@
 set phase $::env(PHASE)
 set corners [expr {$phase eq "hold" ? {SS FF} : {SS}}]
 source flow/load.tcl
+source flow/flavours.tcl
+read_clock_eco_libs
 source flow/settings/$level.route.tcl
 source flow/settings/$level.skew.tcl
 set skew_source $::env(SKEW_SOURCE)
+set ladder [expr {[info exists clock_skew_flavours] ? $clock_skew_flavours : {SL L}}]
+foreach flavour $ladder {
+  if {$flavour ni $flavours && $flavour ni $clock_eco_flavours} {
+    error "clock_skew: flavour $flavour has no Liberty in this session"
+  }
+}
 if {$phase eq "plan"} {
   read_db $build/$skew_source.odb
+  foreach flavour $ladder {
+    if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour] eq "NULL"} {
+      read_lef -library [kit_cell_lefs $flavour]
+    }
+  }
 } elseif {$phase eq "hold"} {
   read_db $build/${skew_source}_skew_plan.odb
 } else {
@@ -181,30 +196,58 @@ proc spread_line {arrivals} {
   return [list $early $late $first $last]
 }
 
+# flavour of a driver and its twin one step slower, or "" at the last step
+proc master_flavour {master} {
+  if {![regexp {^(?:BUF|ICG|INV)\S*_(SL|L|R)$} $master -> flavour]} {
+    return ""
+  }
+  return $flavour
+}
+proc slower_master {master} {
+  global ladder
+  set flavour [master_flavour $master]
+  set index [lsearch -exact $ladder $flavour]
+  if {$flavour eq "" || $index < 0 || $index == [llength $ladder] - 1} {
+    return ""
+  }
+  set twin [regsub {_(SL|L|R)$} $master _[lindex $ladder [expr {$index + 1}]]]
+  return [expr {[llength [get_lib_cells -quiet */$twin]] ? $twin : ""}]
+}
+# A step's size in ps at SS: clock_skew_steps by the flavour it goes to,
+# else clock_skew_step.
+proc swap_size {name} {
+  global block clock_skew_step clock_skew_steps
+  set flavour [master_flavour [slower_master [[[$block findInst $name] getMaster] getName]]]
+  if {[info exists clock_skew_steps] && [dict exists $clock_skew_steps $flavour]} {
+    return [dict get $clock_skew_steps $flavour]
+  }
+  return $clock_skew_step
+}
 proc swappable {name} {
   global block
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(BUF|ICG|INV)\S*_SL$} $master]} {
-    return 0
-  }
-  return [expr {[llength [get_lib_cells -quiet */[regsub {_SL$} $master _L]]] > 0}]
+  return [expr {[slower_master [[[$block findInst $name] getMaster] getName]] ne ""}]
 }
 
-# A driver that goes back to SL for any reason stays there (held), so that
-# the passes do not swap it again.
+# swapped holds the steps each driver has taken. A driver that goes back a
+# step for any reason stays there (held), so that the passes do not swap it
+# again.
 set swapped [dict create]
 set held [dict create]
-proc swap_to {name flavour} {
-  global block swapped held
+proc swap_step {name} {
+  global block swapped
+  replace_cell $name [slower_master [[[$block findInst $name] getMaster] getName]]
+  dict incr swapped $name
+}
+proc swap_back {name} {
+  global block swapped held ladder
   set master [[[$block findInst $name] getMaster] getName]
-  replace_cell $name [regsub {_(SL|L)$} $master _$flavour]
-  if {$flavour eq "L"} {
-    dict set swapped $name 1
-  } else {
+  set index [lsearch -exact $ladder [master_flavour $master]]
+  replace_cell $name [regsub {_(SL|L|R)$} $master _[lindex $ladder [expr {$index - 1}]]]
+  dict incr swapped $name -1
+  if {[dict get $swapped $name] == 0} {
     dict unset swapped $name
-    dict set held $name 1
   }
+  dict set held $name 1
 }
 
 # The deepest swapped driver of a chain that the other chain does not share.
@@ -279,7 +322,7 @@ proc mend_setup {floor scene_args} {
       break
     }
     foreach name $reverted {
-      swap_to $name SL
+      swap_back $name
     }
     incr taken [llength $reverted]
   }
@@ -303,7 +346,7 @@ proc mend_hold {floor scene_args} {
       break
     }
     foreach name $reverted {
-      swap_to $name SL
+      swap_back $name
     }
     incr taken [llength $reverted]
   }
@@ -319,12 +362,39 @@ proc worst {scene_args kind} {
   return [tcl::mathfunc::min {*}[lmap path_end $path_ends {get_property $path_end slack}]]
 }
 
+# one line a swapped driver: name and steps
+proc write_swaps {file} {
+  global swapped
+  set list [open $file w]
+  foreach name [lsort [dict keys $swapped]] {
+    puts $list [list $name [dict get $swapped $name]]
+  }
+  close $list
+}
+
+# drivers by flavour, for the log
+proc flavour_counts {} {
+  global block nodes ladder
+  set counts [dict create]
+  foreach flavour $ladder {
+    dict set counts $flavour 0
+  }
+  dict for {name unused} $nodes {
+    set flavour [master_flavour [[[$block findInst $name] getMaster] getName]]
+    if {[dict exists $counts $flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  return [join [lmap {flavour count} $counts {format "%d %s" $count $flavour}] ", "]
+}
+
 # swaps already on the database (the hold and report phases read the plan's)
 if {$phase ne "plan"} {
   set list [open $build/skew_swaps.txt]
-  foreach name [split [string trim [read $list]] \n] {
+  foreach line [split [string trim [read $list]] \n] {
+    lassign $line name steps
     if {$name ne ""} {
-      dict set swapped $name 1
+      dict set swapped $name $steps
     }
   }
   close $list
@@ -335,8 +405,8 @@ if {$phase ne "plan"} {
 if {$phase ne "hold"} {
   set arrivals [sink_arrivals]
   lassign [spread_line $arrivals] early late first last
-  puts [format "clock_skew %s: sinks %.1f early (%s) to %.1f late (%s) at SS, skew %.1f ps, %d drivers at L" \
-    $phase $early $first $late $last [expr {$late - $early}] [dict size $swapped]]
+  puts [format "clock_skew %s: sinks %.1f early (%s) to %.1f late (%s) at SS, skew %.1f ps, drivers %s" \
+    $phase $early $first $late $last [expr {$late - $early}] [flavour_counts]]
 }
 
 if {$phase eq "plan"} {
@@ -344,6 +414,7 @@ if {$phase eq "plan"} {
   set setup_floor $clock_skew_setup_margin
   set ceiling [expr {$late + $clock_skew_tolerance}]
   puts [format "clock_skew plan: ceiling %.1f ps late, setup floor %.1f ps (worst %.1f before)" $ceiling $setup_floor $setup_before]
+  set held_cleared 0
   for {set pass 1} {$pass <= $clock_skew_passes} {incr pass} {
     # room of each sink under the ceiling, and of each driver over its sinks
     set room [dict create]
@@ -376,23 +447,37 @@ if {$phase eq "plan"} {
       set node [lindex $item 0]
       set up [dict get $parent $node]
       set above [expr {$up ne "" && [dict exists $spent $up] ? [dict get $spent $up] : 0.0}]
-      if {![dict exists $swapped $node] && ![dict exists $held $node] && [swappable $node]
-          && [dict get $room $node] - $above >= $clock_skew_step} {
+      if {![dict exists $held $node] && [swappable $node]
+          && [dict get $room $node] - $above >= [set step [swap_size $node]]} {
         lappend chosen $node
-        set above [expr {$above + $clock_skew_step}]
+        set above [expr {$above + $step}]
       }
       dict set spent $node $above
+    }
+    # Drivers held after a step back get one more try once nothing else has
+    # room: most went back for a step above them that was itself taken back.
+    if {![llength $chosen] && [dict size $held] && !$held_cleared} {
+      puts "clock_skew plan pass $pass: no driver with room for a step, [dict size $held] held drivers free again"
+      set held [dict create]
+      set held_cleared 1
+      continue
     }
     if {![llength $chosen]} {
       puts "clock_skew plan pass $pass: no driver with room for a step"
       break
     }
     foreach node $chosen {
-      swap_to $node L
+      swap_step $node
     }
-    # over the ceiling or the clock pin slew: the deepest swap on the sink's
-    # chain goes back, until no sink is over
+    # Over the clock pin slew, the deepest swap on the sink's chain goes back.
+    # Over the ceiling, the deepest of this pass's swaps on it goes back
+    # first: an RVT step high in the tree pushes many sinks over, and taking
+    # back their own leaf swaps instead held those leaves at SL for good.
     set over_taken 0
+    set fresh [dict create]
+    foreach node $chosen {
+      dict set fresh $node 1
+    }
     for {set round 0} {$round < 20} {incr round} {
       set arrivals [sink_arrivals]
       set reverted {}
@@ -400,18 +485,30 @@ if {$phase eq "plan"} {
         lassign $pair e l
         lassign [dict get $sinks $name] pin chain master
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$l > $ceiling || $slew > $clock_skew_pin_slew} {
+        set node ""
+        if {$slew > $clock_skew_pin_slew} {
           set node [deepest_own_swap $chain {}]
-          if {$node ne "" && $node ni $reverted} {
-            lappend reverted $node
+        } elseif {$l > $ceiling} {
+          foreach candidate $chain {
+            if {[dict exists $fresh $candidate]} {
+              set node $candidate
+              break
+            }
           }
+          if {$node eq ""} {
+            set node [deepest_own_swap $chain {}]
+          }
+        }
+        if {$node ne "" && $node ni $reverted} {
+          lappend reverted $node
         }
       }
       if {![llength $reverted]} {
         break
       }
       foreach node $reverted {
-        swap_to $node SL
+        swap_back $node
+        dict unset fresh $node
       }
       incr over_taken [llength $reverted]
     }
@@ -422,16 +519,14 @@ if {$phase eq "plan"} {
     foreach item $earliest {
       lassign $item name e l
       set chain [lindex [dict get $sinks $name] 1]
-      set at_l [llength [lmap node $chain {expr {[dict exists $swapped $node] ? $node : [continue]}}]]
-      puts [format "  early sink %s: %.1f early, %.1f late, %d of %d drivers at L" $name $e $l $at_l [llength $chain]]
+      set flavours_on_chain [lmap node $chain {master_flavour [[[$block findInst $node] getMaster] getName]}]
+      puts [format "  early sink %s: %.1f early, %.1f late, drivers %s" $name $e $l $flavours_on_chain]
     }
-    puts [format "clock_skew plan pass %d: %d swaps, %d back for ceiling or slew, %d back for setup; sinks %.1f to %.1f, skew %.1f ps, setup worst %.1f ps, %d drivers at L" \
-      $pass [llength $chosen] $over_taken $setup_taken $early $late [expr {$late - $early}] [worst {} max] [dict size $swapped]]
+    puts [format "clock_skew plan pass %d: %d swaps, %d back for ceiling or slew, %d back for setup; sinks %.1f to %.1f, skew %.1f ps, setup worst %.1f ps, drivers %s" \
+      $pass [llength $chosen] $over_taken $setup_taken $early $late [expr {$late - $early}] [worst {} max] [flavour_counts]]
   }
   write_db $build/${skew_source}_skew_plan.odb
-  set list [open $build/skew_swaps.txt w]
-  puts $list [join [lsort [dict keys $swapped]] \n]
-  close $list
+  write_swaps $build/skew_swaps.txt
 } elseif {$phase eq "hold"} {
   set hold_ff [worst {-scenes FF} min]
   set hold_ss [worst {-scenes SS} min]
@@ -448,12 +543,10 @@ if {$phase eq "plan"} {
       break
     }
   }
-  puts [format "clock_skew hold: %d swaps back for hold, %d for setup; hold worst %.1f ps at FF and %.1f at SS, setup worst %.1f at SS, %d drivers at L" \
-    $hold_taken $setup_taken [worst {-scenes FF} min] [worst {-scenes SS} min] [worst {-scenes SS} max] [dict size $swapped]]
+  puts [format "clock_skew hold: %d swaps back for hold, %d for setup; hold worst %.1f ps at FF and %.1f at SS, setup worst %.1f at SS, drivers %s" \
+    $hold_taken $setup_taken [worst {-scenes FF} min] [worst {-scenes SS} min] [worst {-scenes SS} max] [flavour_counts]]
   write_db $build/skew.odb
-  set list [open $build/skew_swaps.txt w]
-  puts $list [join [lsort [dict keys $swapped]] \n]
-  close $list
+  write_swaps $build/skew_swaps.txt
 } else {
   puts [format "clock_skew report: setup worst %.1f ps at SS, hold worst %.1f ps at SS" [worst {} max] [worst {} min]]
 }

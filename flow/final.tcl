@@ -2,6 +2,8 @@
 
 set corners {SS FF}
 source flow/load.tcl
+source flow/flavours.tcl
+read_clock_eco_libs
 read_db $build/$::env(ROUTED).odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc

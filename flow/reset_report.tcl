@@ -2,6 +2,8 @@
 # Run as: LEVEL=dru_top MODE=func CORNER=SS openroad -no_init -exit flow/reset_report.tcl
 
 source flow/load.tcl
+source flow/flavours.tcl
+read_clock_eco_libs
 set mode $::env(MODE)
 read_db $build/final.odb
 set ::clock_tree_built 1

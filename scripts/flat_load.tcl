@@ -13,7 +13,8 @@ set failures {}
 source flow/kit.tcl
 # The kit's own suppression file uses OpenROAD's command name.
 suppress_msg 1212
-foreach lib [concat [kit_libs $corner {L SL}] $macro_libs] {
+# RVT comes from the clock skew ECO (flow/flavours.tcl).
+foreach lib [concat [kit_libs $corner {L R SL}] $macro_libs] {
   read_liberty $lib
 }
 

@@ -11,7 +11,8 @@ set bound 6
 source flow/kit.tcl
 source flow/settings/dru_top.tcl
 suppress_msg 1212
-foreach lib [concat [kit_libs SS $flavours] $macro_libs [lsearch -all -inline $block_libs *_SS.lib]] {
+# RVT comes from the clock skew ECO (flow/flavours.tcl).
+foreach lib [concat [kit_libs SS {L R SL}] $macro_libs [lsearch -all -inline $block_libs *_SS.lib]] {
   read_liberty $lib
 }
 read_verilog $netlists/dru_top.v

@@ -10,11 +10,20 @@
 # patch rows' gated branches up to 387.3 ps. With the clock report's 5% OCV
 # on each side one engine's registers alone read about 110 ps from early to
 # late at the top, over the 100 ps limit across both levels (review row S7).
+# The early sinks of the routed engine (the SATD lanes' pair registers, the
+# history and the source entries behind their gates) have every driver at L
+# after the SL to L swaps, 49 ps under the latest late arrival (the patch
+# rows, whose gated root nets the router takes round the M5 straps, 130 um of
+# wire for a net of four loads within 40 um). RVT is the next step for them
+# (runs/skew-rvt.rst).
+set clock_skew_flavours {SL L R}
 # passes of swaps; each raises a sink by about one step at most
 set clock_skew_passes 12
 # a swap's step in ps at SS, as the room a sink needs for it (4 to 6 ps on
 # the leaf buffers)
 set clock_skew_step 6
+# L to R, 6 to 10 ps on the engine's drivers
+set clock_skew_steps {R 8}
 # how far past the latest late arrival before the ECO a sink may go, ps
 set clock_skew_tolerance 0.5
 # Setup at SS and hold at FF and SS stay above these (ps) on every path whose
