@@ -1123,10 +1123,10 @@ also sees the faster slews of the minimum analysis. At about 500 ps that is
 65 ps, which leaves about 35 ps of window across both levels, and in flat
 timing one engine alone already spans about 96 ps from its earliest early
 to its latest late register. The routed trees are narrowed by a clock skew
-ECO that only delays (SL clock drivers to their L twins, every wire kept)
-and, at the top, by moving the latest subtree to a nearer driver; the
-window it can reach is bounded by the drivers that the earliest sinks share
-with the latest ones.
+ECO that only delays: clock drivers step from SL to their L twins and then
+to their RVT twins, which share footprint and pins, so every wire is kept.
+The window it can reach is bounded by the drivers that the earliest sinks
+share with the latest ones.
 
 Structure of the engine tree
 ''''''''''''''''''''''''''''

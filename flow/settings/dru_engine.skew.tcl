@@ -4,18 +4,14 @@
 # 84.8 ps and +0.2 ps of hold at FF after this stage, against 74.8 ps and
 # +8.0 ps without them, and is not in the flow: runs/clock-skew-eco.rst.)
 #
-# The routed engine's tree reads 337.3 to 387.3 ps at SS on its extracted
-# wires (late arrivals, the engine alone with its clock port's driving cell;
-# runs/clock-skew-eco.rst): the free register tree 337.3 to 374.0 ps, the
-# patch rows' gated branches up to 387.3 ps. With the clock report's 5% OCV
-# on each side one engine's registers alone read about 110 ps from early to
-# late at the top, over the 100 ps limit across both levels (review row S7).
-# The early sinks of the routed engine (the SATD lanes' pair registers, the
-# history and the source entries behind their gates) have every driver at L
-# after the SL to L swaps, 49 ps under the latest late arrival (the patch
-# rows, whose gated root nets the router takes round the M5 straps, 130 um of
-# wire for a net of four loads within 40 um). RVT is the next step for them
-# (runs/skew-rvt.rst).
+# Before the stage the routed engine reads 281.7 ps early to 400.4 ps late
+# at SS (the engine alone with its clock port's driving cell). The latest
+# sinks are patch rows, whose gated root nets the router takes round the M5
+# straps (131.6 um of wire for four loads within 40 um on row 12 of window
+# 1). The earliest, the SATD lanes' pair registers, the history and the
+# source entries behind their gates, have every driver at L after the SL to
+# L swaps and still lie 49 ps under the latest, so RVT is the next step for
+# them (runs/skew-rvt.rst).
 set clock_skew_flavours {SL L R}
 # passes of swaps; each raises a sink by about one step at most
 set clock_skew_passes 12
