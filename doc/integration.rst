@@ -11,11 +11,11 @@ simulation reads both levels' netlists together with the SRAM models in
 ``rtl/macros``. Everything here is at SS, 0.63 V and 100 C with 5% OCV
 unless it says otherwise.
 
-The hand-off views come from the final databases of both levels as
-``make signoff`` builds them from a clean checkout (runs/order-and-reset-path.rst,
-commit 7b4426a). Both levels pass the sign-off command there, but the skew
-across both levels is still over its limit, so the design is not signed
-off as the specification defines it. The last section lists what is
+The hand-off views are those of release 1.2, the final databases of both
+levels as ``make signoff`` builds them on the flow of commit 6d30909
+(runs/skew-rvt.rst). Both levels pass the sign-off command there, but the
+skew across both levels is still over its limit, so the design is not
+signed off as the specification defines it. The last section lists what is
 open.
 
 Ports and pins
@@ -148,9 +148,9 @@ with skew within 100 ps. The figures to balance to are those of the clock
 report on the signed routed netlists (``make clock-report
 SCRIPT_STAGE=final``, files ``build/scripts/clock_report/SS.txt`` and
 ``FF.txt``), whose line for all sinks gives the insertion range and the
-skew. On the hand-off pair they read 440.6 to 567.7 ps at SS and 289.2
-to 423.2 ps at FF, so the skew (127.1 ps at SS, 133.9 ps at FF) misses the
-limit (runs/reports/clock_report_order_reset.txt).
+skew. On the hand-off pair they read 450.5 to 557.1 ps at SS and 302.8
+to 405.4 ps at FF, so the skew (106.5 ps at SS, 102.6 ps at FF) misses the
+limit (runs/reports/clock_report_release_1_2.txt).
 
 Reset
 -----
@@ -497,8 +497,7 @@ in the engine channels were rerouted round the engines). The fourth pass
 delay buffer, and each engine output whose load lies over 30 um away and
 whose setup is short buffered at the pin (10 outputs; 4 on the fifth
 pass). The hand-off set in build/handoff is made from the final databases
-of the new run (runs/order-and-reset-path.rst, commit 7b4426a), with the
-final stage's M9 split.
+of release 1.2, with the final stage's M9 split.
 
 Note that the clock reports of the routed levels have measured more than
 80 ps between the levels (README, Targets against measured results). Every
@@ -524,19 +523,18 @@ with the run and commit named above it. A group passes when both slacks are
 at least 0.
 
 The table below comes from ``scripts/budget_check.tcl``, run for func and
-shift at SS and FF by the hand-off step of ``make -j3 signoff`` (build/handoff/budgets
-of the new run, commit 7b4426a, runs/order-and-reset-path.rst) on the
-netlists and extraction of both levels' final databases. The script's budget
+shift at SS and FF by the hand-off step of ``make -j3 signoff``
+(build/handoff/budgets of release 1.2, flow of commit 6d30909,
+runs/skew-rvt.rst) on the netlists and extraction of both levels' final
+databases. The script's budget
 column is the outside delay of the engine's constraints (409 ps in ``func``,
 273 ps for the scan ports); what the top may spend of it after the clock
 offset is in the setup table above. In the script's ``win_req`` input row
 are the credit paths. All four runs print PASS; in ``shift`` every group
 has more than 6.4 ns of setup slack and the hold figures of ``func``, the
-scan rows aside (scan input hold 156.7 ps at SS, 76.0 ps at FF). Release
-1.1's pair gave the source group +8.9 ps of setup and ``win_rsp`` +21.5 ps
-of hold in the same check.
+scan rows aside (scan input hold 347.2 ps at SS, 220.1 ps at FF).
 
-.. list-table:: Engine boundary against flat timing in ``func``, new run
+.. list-table:: Engine boundary against flat timing in ``func``, release 1.2
    :header-rows: 1
 
    * - Group
@@ -546,70 +544,73 @@ of hold in the same check.
      - Verdict
    * - ``win_req_*`` out
      - 409 ps
-     - 122.5 ps
-     - 95.0 ps
+     - 139.7 ps
+     - 59.9 ps
      - pass
    * - ``win_req_credit`` in
      - 409 ps
-     - 359.6 ps
-     - 39.3 ps
+     - 355.4 ps
+     - 84.8 ps
      - pass
    * - ``win_rsp_*`` in
      - 409 ps
-     - 265.1 ps
-     - 16.4 ps
+     - 282.4 ps
+     - 42.4 ps
      - pass
    * - ``blk_*`` in
      - 409 ps
-     - 161.4 ps
-     - 11.5 ps
+     - 186.7 ps
+     - 55.3 ps
      - pass
    * - ``src_*`` in
      - 409 ps
-     - 86.9 ps
-     - 38.5 ps
+     - 67.7 ps
+     - 80.2 ps
      - pass
    * - ``res_*`` out
      - 409 ps
-     - 63.7 ps
-     - 83.9 ps
+     - 45.4 ps
+     - 56.9 ps
      - pass
    * - ``res_ready`` in
      - 409 ps
-     - 197.6 ps
-     - 112.0 ps
+     - 294.0 ps
+     - 131.2 ps
      - pass
    * - ``rst_n`` in
      - 409 ps
-     - 97.5 ps
-     - 144.9 ps
+     - 111.8 ps
+     - 170.4 ps
      - pass
    * - ``scan_in`` in
      - 273 ps
-     - 126.6 ps
-     - 69.7 ps
+     - 119.2 ps
+     - 79.6 ps
      - pass
    * - ``scan_out`` out
      - 273 ps
-     - 95.1 ps
-     - 92.7 ps
+     - 76.2 ps
+     - 100.9 ps
      - pass
 
-The result group's setup slack (63.7 ps, ``u_engine1`` res_valid into the
-result merge's pointer) and the descriptor group's hold slack (11.5 ps,
-block_data[51] into ``u_engine1``) are the least margins.
+The result group's setup slack (45.4 ps, ``u_engine3`` res_valid into the
+result merge's pointer) and the window response group's hold slack
+(42.4 ps, the crossbar's response_data[578] into ``u_engine2``) are the
+least margins.
 
 Sign-off status
 ---------------
 
-The hand-off set comes from the new run of both levels
-(runs/order-and-reset-path.rst, commit 7b4426a). ``signoff run
-signoff/dru_engine.toml`` gives SIGNOFF PASS on its engine (28 checks), and
-``signoff run signoff/dru_top.toml`` gives SIGNOFF PASS on its top (29
-checks). The project's own checks pass on the pair except the clock report,
-so the design is not signed off as the specification defines it. Release
-1.1's views come from the RTL before the command-order mend of the decoder
-(Atitlan-DRU interface, Command stream), and must not be mixed with these.
+The hand-off set is release 1.2 (runs/skew-rvt.rst, flow of commit
+6d30909). ``signoff run signoff/dru_engine.toml`` gives SIGNOFF PASS on its
+engine with ``--record`` (28 checks) and with ``--release`` (29 checks),
+and ``signoff run signoff/dru_top.toml`` gives SIGNOFF PASS on its top with
+``--record`` (29 checks) and with ``--release`` (30
+checks). The project's own checks pass on the pair except the clock
+report, so the design is not signed off as the specification defines it.
+The views of releases 1.0 and 1.1 come from the RTL before the
+command-order mend of the decoder (Atitlan-DRU interface, Command stream),
+and must not be mixed with these.
 
 .. list-table::
    :header-rows: 1
@@ -621,11 +622,10 @@ so the design is not signed off as the specification defines it. Release
    * - ``dru_top``
      - none in the sign-off command
    * - Both levels
-     - Skew across both levels against 100 ps (clock report: 127.1 ps at
-       SS, 133.9 ps at FF). The neighbours that balance to this unit's
+     - Skew across both levels against 100 ps (clock report: 106.5 ps at
+       SS, 102.6 ps at FF). The neighbours that balance to this unit's
        clock port must allow for it. Flat timing of both levels passes
 
 The engine budgets pass the flat check above on the release pair. The
-top's IR drop passes with its bump pattern as power sources (1.31% on the
-worst rail), and its DRC passes beyond the
-rules that stock blocks break.
+top's IR drop passes with its bump pattern as power sources (1.32% on the
+worst rail), and its DRC passes beyond the rules that stock blocks break.

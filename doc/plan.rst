@@ -427,11 +427,11 @@ timing set. Like every input delay, the 273 ps of ``rst_n`` count from the
 mean clock arrival at the port registers, while the bound leaves out the
 capture clock's latency. The path itself therefore has 1,818 ps less 273 ps,
 the output budget (365 to 455 ps) and that mean arrival. On the routed top
-the mean arrival is 548 ps at SS, and the paths measure as below, the
-synchronizer's clear-to-output delay and the port buffers included (the top's
-final stage, flow/reset_report.tcl, mode ``func``).
+of release 1.2 the mean arrival is 556 ps at SS, and the paths measure as
+below, the synchronizer's clear-to-output delay and the port buffers
+included (the top's final stage, flow/reset_report.tcl, mode ``func``).
 
-.. list-table:: Reset path from the ``rst_n`` pin, routed top
+.. list-table:: Reset path from the ``rst_n`` pin, routed top of release 1.2
    :header-rows: 1
 
    * - Output
@@ -439,21 +439,21 @@ final stage, flow/reset_report.tcl, mode ``func``).
      - Slack at SS
      - FF
    * - ``fill_ready``
-     - 392 ps
-     - 150 ps
-     - 230 ps
+     - 422 ps
+     - 112 ps
+     - 250 ps
    * - ``cmd_ready``
-     - 448 ps
-     - 184 ps
-     - 279 ps
+     - 504 ps
+     - 120 ps
+     - 296 ps
    * - ``src_ready``
-     - 463 ps
-     - 215 ps
-     - 295 ps
+     - 529 ps
+     - 140 ps
+     - 314 ps
    * - ``res_valid``
-     - 423 ps
-     - 164 ps
-     - 246 ps
+     - 491 ps
+     - 88 ps
+     - 291 ps
 
 Scan
 ----

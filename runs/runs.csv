@@ -83,3 +83,12 @@ order-top-route,dru_top,route,-7.0,-7,-0.2,0,"0 (13,834, 2,232, 1,795, 56, 8, 8,
 order-top-eco3,dru_top,eco3,16.3,0,0.8,0,"0 (second round 36, 0; third round 33, 4, 0; every unchanged net kept its wire)",not read,order-and-reset-path.rst
 order-top-skew,dru_top,skew,21.1,0,4.1 (SS),0,"0 (no wire changed; 1,299 clock drivers at L; 123.0 ps across both levels at SS in the stage)",not read,order-and-reset-path.rst
 order-top-record,dru_top,final,20.5,0,1.5,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS with --record, 29 checks; clock report 127.1 ps at SS",5654 (cell area),order-and-reset-path.rst
+rvt-engine-skew-first,dru_engine,skew,12.0,0,8.0,71,"0 (no wire changed); engine alone 73.9 ps at SS, 703 leaf swaps taken back for RVT steps above them",not read,skew-rvt.rst
+rvt-engine-skew-second,dru_engine,skew,18.7,0,8.1,71,"0 (no wire changed); engine alone 71.5 ps at SS, 326 drivers held",not read,skew-rvt.rst
+rvt-engine-final,dru_engine,final,11.4,0,8.0,71,"0 (signoff drc); SIGNOFF PASS, 28 checks with --record, 29 with --release; engine alone 66.5 ps at SS",11786 (cell area),skew-rvt.rst
+rvt-top-cts,dru_top,cts,-5.3,-19,met,not run,not run,not read,skew-rvt.rst
+rvt-top-global-route,dru_top,global_route,19.1,0,met,0,not run,not read,skew-rvt.rst
+rvt-top-route,dru_top,route,30.6,0,-4.6,0,"0 (13,610, 2,147, 1,859, 54, 1, 1, 0)",not read,skew-rvt.rst
+rvt-top-eco2,dru_top,eco2,30.6,0,2.4,0,"0 (first round 170 L to SL swaps, no route; second round 3, 4, 0, every unchanged net kept its wire)",not read,skew-rvt.rst
+rvt-top-skew,dru_top,skew,18.4,0,2.1,0,"0 (no wire changed; 631 clock drivers at L, 305 at R; 106.5 ps across both levels at SS in the stage)",not read,skew-rvt.rst
+rvt-top-final,dru_top,final,18.4,0,4.9,0,"0 beyond stock rules (signoff drc, 363 of 1,813 windows); SIGNOFF PASS, 29 checks with --record; clock report 106.5 ps at SS, 102.6 ps at FF",5607 (cell area),skew-rvt.rst
