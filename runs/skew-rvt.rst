@@ -268,8 +268,8 @@ Not done, or open:
 - S7 stays missed, by 6.5 ps at SS and 2.6 ps at FF. At SS the latest
   sinks are the top's bank read registers and the result merge's
   useful-skew registers (554 to 557 ps late), and the earliest are 14 top
-  registers on 7 drivers that they share with those (450.5 to 457.7 ps
-  early), with ``u_engine3``'s registers 2 ps behind them; at FF the
+  registers on 7 drivers (450.5 to 457.7 ps early; the two traced also
+  feed those latest registers), with ``u_engine3``'s registers 2 ps behind them; at FF the
   engines set it, ``u_engine3`` early against ``u_engine1`` late. Each
   engine alone reads about 88 ps in flat timing at SS. Closing it needs
   those 14 registers on drivers of their own and delay ahead of

@@ -85,8 +85,8 @@ two routed ECO rounds a level (the engine's route the whole level again, the top
 they change), a clock skew stage that steps clock drivers from SL to L and RVT with every wire kept, fill,
 extraction, the engine's hand-off views (LEF abstract, Liberty at SS, TT and FF, each from a session of its
 own), and the project's own checks (four-state reset, scan shift, flat timing, clock insertion and skew,
-window read, level report). `.ci/run` passed on a clean clone of 7b4426a with an empty HOME (CPUS=8-14,
-13 minutes).
+window read, level report). `.ci/run` passed on a clean clone of 2af12b6 (release 1.2's records) with an
+empty HOME (CPUS=0-13, 10 minutes).
 
 Releases:
 
@@ -112,8 +112,9 @@ Open:
   failed: scripts" where both sign-off runs pass. It stays in signoff/pending under the project's key
   `clock-report` (which the sign-off command does not read). At SS the latest sinks are the top's bank
   read registers and the result merge's useful-skew registers (554 to 557 ps late), and the earliest are
-  14 top registers on 7 clock drivers that they share with those, so the skew stage cannot slow them
-  (450.5 to 457.7 ps early), and `u_engine3`'s registers (452.7 ps). At FF the engines set it
+  14 top registers on 7 clock drivers (450.5 to 457.7 ps early) and `u_engine3`'s registers (452.7 ps).
+  The two of those drivers that were traced, which feed the earliest six, also feed bank read or
+  useful-skew registers, so the skew stage cannot slow them. At FF the engines set it
   (`u_engine3` 302.8 ps early, `u_engine1` 405.4 ps late). Each engine's registers alone read about
   88 ps early to late in flat timing at SS, and every sink lies above the plan's band of 390 to 430 ps.
   The next step is a routed ECO round of the top that gives those 14 registers drivers of their own and
